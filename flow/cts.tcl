@@ -182,6 +182,30 @@ dict for {lane count} $tap_loads {
   puts [format "  tap %-6s loads %d" $lane $count]
 }
 
+# A lane column whose logic the placer moved to its neighbours leaves its
+# tap without loads. Such taps, and trunk buffers left without loads by them,
+# are taken out.
+set pruned 1
+while {$pruned} {
+  set pruned 0
+  foreach inst $trunk_cells {
+    set output [[$inst findITerm Y] getNet]
+    if {[llength [$output getITerms]] == 1} {
+      puts "Trunk buffer [$inst getName] drives nothing and is removed"
+      dict for {lane net} $tap_nets {
+        if {$net eq $output} {
+          dict unset tap_nets $lane
+        }
+      }
+      set trunk_cells [lsearch -all -inline -not -exact $trunk_cells $inst]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      set pruned 1
+      break
+    }
+  }
+}
+
 # ---------------------------------------------------------------- legalise trunk
 detailed_placement
 foreach inst $trunk_cells {
@@ -192,7 +216,9 @@ global_connect
 # ---------------------------------------------------------------- tree
 # The tree builder works below the taps. Each clock gate's output is listed
 # too, or the registers behind it would get no tree. apb_clk gets an
-# ordinary tree from its pin.
+# ordinary tree from its pin. Clock pins aim at 70 ps at SS, which keeps
+# them within 60 ps at TT.
+set_max_transition 70 -clock_path [all_clocks]
 set gated_nets {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -205,11 +231,12 @@ dict for {lane net} $tap_nets {
 }
 puts "Gated nets: [llength $gated_nets]"
 
+# The trees behind the clock gates are built first, so that the tap trees
+# are balanced against the delay behind each gate.
 set clock_cells {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
-clock_tree_synthesis -clk_nets $gated_nets -buf_list $clock_cells \
-  -max_slew 70 -apply_ndr none
-clock_tree_synthesis -clk_nets [concat $tap_names apb_clk] -buf_list $clock_cells -root_buf BUFx12f_ASAP7_75t_SL \
-  -max_slew 70 -max_skew 40 -apply_ndr none
+clock_tree_synthesis -clk_nets $gated_nets -buf_list $clock_cells -apply_ndr none
+clock_tree_synthesis -clk_nets [concat $tap_names apb_clk] -buf_list $clock_cells \
+  -root_buf BUFx12f_ASAP7_75t_SL -apply_ndr none
 
 # ---------------------------------------------------------------- sinks by tap
 # Registers below each tap, through the tree's buffers and inverters and the
@@ -342,6 +369,7 @@ proc first_register_pin {net} {
 set macro_cells_by_size {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set macro_lead 60.0
 set macro_buffers {}
+set macro_clocks  {}
 dict for {inst_name pin_names} $macro_pins {
   set macro [$block findInst $inst_name]
   set terms [lmap pin_name $pin_names {$macro findITerm $pin_name}]
@@ -390,10 +418,16 @@ dict for {inst_name pin_names} $macro_pins {
     if {$arrival <= $reference || [string match clock_tap_* [$parent getName]]} break
     set source [[$parent findITerm A] getNet]
   }
-  puts [format "  %-48s %-20s %-24s %6.1f ps, leaf registers %6.1f ps" \
-          $macro_pin $size [$source getName] $arrival $reference]
+  lappend macro_clocks [format "%-48s %-20s %-32s %7.1f %7.1f" \
+                          $macro_pin $size [$source getName] $arrival [expr {$reference + $macro_lead}]]
 }
 puts "Macro clock buffers: [llength $macro_buffers]"
+
+set report [open $reports/5_cts_macros.rpt w]
+puts $report "Late clock arrival at each macro and at its leaf's registers at SS, in ps"
+puts $report [format "%-48s %-20s %-32s %7s %7s" pin buffer source macro leaf]
+puts $report [join $macro_clocks \n]
+close $report
 
 global_connect
 detailed_placement

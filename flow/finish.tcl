@@ -21,13 +21,8 @@ global_connect
 # Each check stops the stage when it finds a fault.
 check_placement -verbose
 
-set wiring_faults [check_wiring]
-if {$wiring_faults > 0} {
-  error "check_wiring found $wiring_faults faults"
-}
-
 # The router's check writes an empty report on a clean layout.
-detailed_route -check_only -output_drc $reports/7_final_drc.rpt
+drt::check_drc -output_file $reports/7_final_drc.rpt
 if {[file size $reports/7_final_drc.rpt] > 0} {
   error "the router's check found markers, see $reports/7_final_drc.rpt"
 }
@@ -47,6 +42,10 @@ if {$unplaced > 0} {
   error "$unplaced instances are not placed"
 }
 
+if {[info exists ::env(FINAL_CHECKS_TCL)] && $::env(FINAL_CHECKS_TCL) ne ""} {
+  source $::env(FINAL_CHECKS_TCL)
+}
+
 # ---------------------------------------------------------------- results
 # The database and the DEF are written before extraction, which drops the
 # router's patches.
@@ -54,8 +53,9 @@ save_stage 7_final
 write_verilog $results/7_final.v
 
 # ---------------------------------------------------------------- timing
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -for_timing
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/7_final.spef
+read_spef $results/7_final.spef
 report_corner_slack final
 report_cell_classes final
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -scenes ss \

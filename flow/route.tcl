@@ -21,14 +21,14 @@ report_corner_slack groute
 
 # ---------------------------------------------------------------- repair
 # Setup at SS and hold at SS and FF on the routed estimates. The clock tree,
-# its trunk and the macro clock buffers are held as built. Hold keeps 5 ps in
-# hand here, half of the margin before routing, because routed estimates and
-# extraction agree on hold within about a picosecond.
+# its trunk and the macro clock buffers are held as built. Hold keeps 10 ps
+# in hand, because extraction after detailed routing reads up to about 7 ps
+# less hold slack than these estimates.
 global_route -start_incremental
 repair_design
 repair_timing -setup
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 10
 set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose
@@ -39,6 +39,49 @@ report_corner_slack grepair
 report_cell_classes grepair
 
 # ---------------------------------------------------------------- detailed route
+detailed_route -output_drc $reports/6_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
+
+# ---------------------------------------------------------------- repair on extraction
+# The lane taps reach their registers over trunk wire, the centre tap over
+# pad buffers, so the routed wire moves the skew between them away from the
+# estimates. Hold is repaired once more on the extracted layout, and every
+# net of a new or moved cell is routed again.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/6_route.spef
+read_spef $results/6_route.spef
+report_corner_slack extracted
+
+set block  [ord::get_db_block]
+set placed {}
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [$inst getLocation]
+}
+
+global_route -start_incremental
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 5
+set_dont_use $delay_cells
+detailed_placement
+check_placement -verbose
+
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed $name] && [dict get $placed $name] eq [$inst getLocation]} continue
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "Nets routed again after the hold repair: [dict size $touched]"
+global_route -end_incremental
 detailed_route -output_drc $reports/6_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
 
 # ---------------------------------------------------------------- antennas
@@ -54,8 +97,9 @@ if {$antenna_nets > 0} {
 # patches.
 save_stage 6_route
 
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -for_timing
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/6_route.spef
+read_spef $results/6_route.spef
 report_corner_slack route
 report_cell_classes route
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -scenes ss \
