@@ -14,7 +14,8 @@ PNR_REVISION ?= $(or $(REVISION),base)
 
 PNR_ENV := PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(PNR_DIR) \
            SYNTH_NETLIST_FILES=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) \
-           POST_DETAIL_PLACE_TCL=tools/pnr_place_reports.tcl
+           POST_DETAIL_PLACE_TCL=tools/pnr_place_reports.tcl \
+           FINAL_CHECKS_TCL=tools/pnr_final_checks.tcl
 
 PNR_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
             $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
@@ -29,7 +30,8 @@ PNR_INPUTS_place     := $(PNR_DIR)/3_scan.odb flow/setup.tcl flow/place.tcl $(PN
                         tools/pnr_place_reports.tcl
 PNR_INPUTS_cts       := $(PNR_DIR)/4_place.odb $(PNR_DIR)/floorplan.json flow/setup.tcl flow/cts.tcl $(PNR_SDC)
 PNR_INPUTS_route     := $(PNR_DIR)/5_cts.odb flow/setup.tcl flow/route.tcl $(PNR_SDC)
-PNR_INPUTS_final     := $(PNR_DIR)/6_route.odb flow/setup.tcl flow/finish.tcl $(PNR_SDC)
+PNR_INPUTS_final     := $(PNR_DIR)/6_route.odb flow/setup.tcl flow/finish.tcl $(PNR_SDC) \
+                        tools/pnr_final_checks.tcl
 
 # ---------------------------------------------------------------- stamps
 # Each stage hangs on a content stamp (synth.mk's content_stamp) of its
