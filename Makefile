@@ -35,9 +35,11 @@ signoff-function:
 	  --out $(BUILD)/signoff-function
 
 # The whole run on the routed design, and its layout and timing groups alone
+# SIGNOFF_ARGS=--record writes the run's figures into runs/signoff.csv.
+SIGNOFF_ARGS ?=
 signoff: $(BUILD)/pnr/7_final.def $(BUILD)/pnr/7_final.gds
 	$(MAKE) scan-chains scan-sim xcheck SCAN_STAGE=7_final
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/full
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full
 
 signoff-layout: $(BUILD)/pnr/7_final.def
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --only placement,routing,slack,clocks,electrical \

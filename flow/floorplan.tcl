@@ -15,10 +15,13 @@ set dbu   [$block getDbUnitsPerMicron]
 # counted over the core with taps and macros. Flops are counted as their scan
 # twins, because the swap follows the floorplan. Once the outline is frozen,
 # frozen_core holds its width and height and the area no longer moves it.
+# It was frozen at RTL freeze with the size that the base netlist gave at
+# 43.5%: 7,966 sites by 319 rows (cells 11,711.8, macros 4,226.2 and taps
+# 179.7 um2), a die of 434.484 x 90.450 um. Both revisions use it.
 set utilization  0.435
 set aspect_ratio 5.0
 set core_margin  2.16
-set frozen_core  {}
+set frozen_core  {430.164 86.130}
 
 set row_height 0.27
 set site_width 0.054
