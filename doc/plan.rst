@@ -740,7 +740,9 @@ Each lane column carries 49 request pins and 42 translation pins in about
 The strip is organized along its length by lane, with the shared logic in a
 centre column. The regions below give where each unit is meant to lie, with
 positions from the west core edge. Only the macros and pins are fixed by the
-floorplan script; the placer puts the logic near them, unconstrained.
+floorplan script, and the port registers of the request, translation and
+MMU link interfaces by the placement stage (section 9); the placer puts the
+rest of the logic near them, unconstrained.
 
 =========================  ===============  =================================
 Region                     Place            Contents
@@ -806,8 +808,10 @@ follows.
 Edge    Layer  Placement
 ======  =====  ===============================================================
 South   M5     lane i's ``req_va`` and ``req_mask`` bits above the west part
-               of lane column i, with ``req_valid``, ``req_ready``,
-               ``req_asid`` and ``req_state`` at the centre column
+               of lane column i, clear of the replay macro, its halo and pin
+               channel, with ``req_valid``, ``req_ready``, ``req_asid`` and
+               ``req_state`` at the centre column, east of the replay state
+               macro and its pin channel
 North   M5     lane i's ``xl_pa``, ``xl_fault`` and ``xl_mask`` bits
                directly above lane column i, with ``xl_valid``, ``xl_ready``
                and ``xl_state`` at the centre column
@@ -839,6 +843,17 @@ separate branch. This keeps hold at the macro inputs and setup from the
 macro outputs within the register tree's skew.
 
 The port registers of each interface sit within a few microns of their pins.
+Before global placement the placement stage packs the port registers of the
+request, translation and MMU link interfaces into the free row sites nearest
+their pins and holds them there while the rest is placed. A port register is
+the register whose D pin an input reaches through buffers and inverters, or,
+where there is none, those it first reaches through up to three levels of
+logic (an input or hold multiplexer) if there are at most 24; for an output,
+the register that drives it through buffers and inverters. The own check of
+the routed layout (``make port-registers``) holds each to 10 um of its pin,
+which includes the 2.16 um between die and core edge. The APB interface, an
+APB3 slave that decodes and answers within the access from logic, has no
+register at its pins and is left to the placer.
 Their clock arrival is held within the sign-off bound of their interface's
 mean arrival, which is the reference for the port budgets of section 11.
 

@@ -137,7 +137,13 @@ puts [format "Starting utilization %.2f%% (cells %.1f, macros %.1f, taps %.1f um
 # from a DEF of the outline and hands back place_pin commands. East pins stay
 # above lane 15's macro, whose obstruction covers M4 at the south corner.
 set replay_height [expr {[[$db findMaster fakeregfile_64x64] getHeight] / double($dbu)}]
+set replay_width  [expr {[[$db findMaster fakeregfile_64x64] getWidth] / double($dbu)}]
 set side_floor    [expr {[lindex $core_box 1] + $replay_height + $macro_halo + $pin_channel}]
+# South pins stay off the replay macros, over rows that reach the edge: a
+# lane's from the west neighbour's halo to its own macro's pin channel, the
+# centre's east of the state macro's pin channel.
+set south_west    [expr {$macro_halo + 0.5}]
+set south_east    [expr {$replay_width + $macro_halo + $pin_channel + 0.5}]
 set pin_script    $results/pins.tcl
 write_def $results/1_floorplan_outline.def
 exec python3 $flow_dir/pins.py \
@@ -146,6 +152,7 @@ exec python3 $flow_dir/pins.py \
   --lane-width $lane_width \
   --centre     $centre_x0 $centre_x1 \
   --east-floor $side_floor \
+  --south-keepout $south_west $south_east \
   --out        $pin_script
 source $pin_script
 

@@ -124,6 +124,9 @@ def main():
     parser.add_argument("--lane-width", type=float, required=True)
     parser.add_argument("--centre", type=float, nargs=2, required=True)
     parser.add_argument("--east-floor", type=float, required=True)
+    parser.add_argument("--south-keepout", type=float, nargs=2, required=True,
+                        help="keep-out of a lane's replay macro from its column's west "
+                             "and east ends, and of the state macro from the centre's west end")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -154,12 +157,20 @@ def main():
         if isinstance(group, int):
             names = [name for _, name in sorted(members)]
             low, high = column(group)
+            if edge == "south":
+                # Over the west part of the column, beside the replay macro,
+                # where the rows reach the edge and the port registers sit.
+                low = max(low, low - COLUMN_MARGIN + args.south_keepout[0])
+                high = high + COLUMN_MARGIN - args.south_keepout[1]
             for name, x in spread(names, low, high, layer):
                 placed.append((name, edge, layer, x))
         elif group == "centre":
             names = ordered(names, GROUP_ORDER[edge])
-            for name, x in spread(names, centre_x0 + COLUMN_MARGIN,
-                                  centre_x1 - COLUMN_MARGIN, layer):
+            low = centre_x0 + COLUMN_MARGIN
+            if edge == "south":
+                # East of the replay state macro and its pin channel.
+                low = centre_x0 + args.south_keepout[0] + args.south_keepout[1] + COLUMN_MARGIN
+            for name, x in spread(names, low, centre_x1 - COLUMN_MARGIN, layer):
                 placed.append((name, edge, layer, x))
         elif edge == "west":
             names = ordered(names, GROUP_ORDER["west"])

@@ -21,10 +21,17 @@ proc run_hook {variable} {
 repair_tie_fanout -separation 2.0 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 2.0 TIEHIx1_ASAP7_75t_L/H
 
+# ---------------------------------------------------------------- port registers
+# Packed beside their pins and held there through global placement.
+source $flow_dir/port_registers.tcl
+
 # ---------------------------------------------------------------- global placement
 # Clocks are ideal until the tree is built.
 set place_density 0.60
 global_placement -timing_driven -routability_driven -density $place_density
+foreach inst $port_registers {
+  $inst setPlacementStatus PLACED
+}
 run_hook POST_GLOBAL_PLACE_TCL
 
 # ---------------------------------------------------------------- repair
