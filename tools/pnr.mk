@@ -26,7 +26,7 @@ PNR_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 PNR_INPUTS_floorplan := $(PNR_NETLIST) flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.py
 PNR_INPUTS_pdn       := $(PNR_DIR)/1_floorplan.odb flow/setup.tcl flow/pdn.tcl
 PNR_INPUTS_scan      := $(PNR_DIR)/2_pdn.odb flow/setup.tcl flow/scan_swap.tcl
-PNR_INPUTS_place     := $(PNR_DIR)/3_scan.odb flow/setup.tcl flow/place.tcl $(PNR_SDC) \
+PNR_INPUTS_place     := $(PNR_DIR)/3_scan.odb flow/setup.tcl flow/place.tcl flow/port_registers.tcl $(PNR_SDC) \
                         tools/pnr_place_reports.tcl
 PNR_INPUTS_cts       := $(PNR_DIR)/4_place.odb $(PNR_DIR)/floorplan.json flow/setup.tcl flow/cts.tcl $(PNR_SDC)
 PNR_INPUTS_route     := $(PNR_DIR)/5_cts.odb flow/setup.tcl flow/route.tcl $(PNR_SDC)
