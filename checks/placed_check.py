@@ -380,7 +380,8 @@ def check_scan(report, design):
                  f"only the reset synchronizers' {RESET_SYNC_FLOPS} asynchronous-reset flops "
                  f"left out ({len(asynchronous)} found)")
 
-    # A chain link is stitched when SI is driven, through buffers at most, by
+    # A chain link is stitched when SI is driven, through buffers, delay
+    # cells and inverters at most (repair may use an inverter pair), by
     # another flop's QN or by a scan input port.
     driver = {}
     for net, connections in design["nets"].items():
@@ -397,7 +398,7 @@ def check_scan(report, design):
         source = None
         for _ in range(32):
             source = driver.get(net)
-            if source is None or not re.match(r"(BUF|HB)", components.get(source[0], {}).get("master", "")):
+            if source is None or not re.match(r"(BUF|HB|INV)", components.get(source[0], {}).get("master", "")):
                 break
             net = net_of.get((source[0], "A"))
         stitched = source is not None and source[0] != name and (
