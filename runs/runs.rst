@@ -76,3 +76,14 @@ is not judged. Areas are standard-cell area without taps, fill or macros.
      - 70,712 synth.
      - 17,994 final
      - r05_first_full_signoff.rst
+   * - r06
+     - 1dee882
+     - routed, finished
+     - +108
+     - 0
+     - +10.7 (FF)
+     - 1 edge at global route
+     - 0 (router)
+     - 70,712 synth.
+     - 18,265 final
+     - r06_port_registers.rst
