@@ -21,6 +21,7 @@ include flow/power.mk
 include tools/sim.mk
 include tb/bench.mk
 include model/model.mk
+include checks/mutant91/mutant91.mk
 
 # ---------------------------------------------------------------- lint
 .PHONY: lint
@@ -96,7 +97,7 @@ reset-paths: $(BUILD)/pnr/4_place.def
 ci:
 	$(MAKE) -j 3 ci-steps
 
-ci-steps: lint signoff-function place equivalence signoff-early check-placed scan-chains reset-paths
+ci-steps: lint signoff-function place equivalence signoff-early check-placed scan-chains reset-paths mutant91
 
 .PHONY: help
 help:

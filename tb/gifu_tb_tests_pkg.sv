@@ -462,6 +462,81 @@ package gifu_tb_tests_pkg;
     endtask
 
     // ==========================================================================
+    // A demap against a SENT walk, in every pending-miss entry
+    // ==========================================================================
+    // The lower entries are taken by filler misses first, so the target's miss
+    // allocates entry k. The fillers are then answered, which returns their
+    // walk credits and lets the target's walk go out while it stays held.
+    task check_stale_every_pmt_entry(int space, pt_entry fillers[$], pt_entry targets[$],
+                                     inout int demaps);
+      logic [7:0] asid = asids[space];
+
+      for (int k = 0; k < PMT_ENTRIES; k++) begin
+        pt_entry    target = targets[k];
+        logic [3:0] id;
+        bit         sent = 1'b0;
+        int         walks_before;
+        int         seq;
+
+        // empty micro-TLB, so that every filler misses once
+        quiesce("stale entries start");
+        wait_demap(mmu.demap(KIND_DEMAP_ALL, '0, '0, SIZE_4K), "stale entries empty");
+        demaps++;
+        walks_before = mmu.walks_seen;
+
+        // entries 0 to k-1, then the target in entry k
+        mmu.hold_walks = 1'b1;
+        for (int i = 0; i < k; i++)
+          send_page(asid, fillers[i].base);
+        wait_accepted();
+        cycles(20);
+        send_page(asid, target.base);
+        wait_accepted();
+        cycles(20);
+
+        // answer the fillers until the target's walk is out
+        for (int wait_cycles = 0; wait_cycles < 400 && !sent; wait_cycles++) begin
+          for (int i = 0; i < k; i++)
+            void'(mmu.answer_now(asid, fillers[i].base));
+          cycles(1);
+          sent = mmu.find_walk(asid, target.base, id);
+        end
+        if (!sent) begin
+          fail($sformatf("stale entries: no walk for the miss behind %0d pending entries", k));
+          mmu.release_walks(1'b1);
+          drain("stale entries");
+          continue;
+        end
+        if (id != 4'(k))
+          fail($sformatf("stale entries: miss behind %0d pending entries walked with id %0d",
+                         k, id));
+        for (int wait_cycles = 0; wait_cycles < 400 &&
+             (mmu.send_queue.size() != 0 || mmu.in_flight.size() != 0); wait_cycles++)
+          cycles(1);
+
+        // page table changed and demapped while the walk is SENT
+        table_ref.remap(target, random_ppn(), 1'b0);
+        seq = mmu.demap(KIND_DEMAP_PAGE, asid, target.base, target.size);
+        demaps++;
+        wait_demap(seq, "stale entries");
+
+        // new misses walk again, then the old fill arrives and installs nothing
+        for (int i = 0; i < 3; i++)
+          send_page(asid, target.base);
+        cycles(10);
+        mmu.release_walks(1'b1);
+        drain("stale entries");
+        for (int i = 0; i < 3; i++)
+          send_page(asid, target.base);
+        drain("stale entries after");
+        if (mmu.walks_seen - walks_before != k + 2)
+          fail($sformatf("stale entries: %0d walks with the demapped miss in entry %0d, expected %0d",
+                         mmu.walks_seen - walks_before, k, k + 2));
+      end
+      quiesce("stale entries");
+    endtask
+
+    // ==========================================================================
     // Core reset against a core register access, at every phase
     // ==========================================================================
     task check_access_across_core_reset();
@@ -1020,6 +1095,19 @@ package gifu_tb_tests_pkg;
                          mmu.walks_seen - walks_before));
       end
       quiesce("A2");
+
+      // A2 with the miss in each pending-miss entry
+      begin
+        pt_entry fillers[$];
+        pt_entry targets[$];
+        for (int i = 0; i < PMT_ENTRIES - 1; i++)
+          fillers.push_back(cold[next_cold++]);
+        for (int i = 0; i < PMT_ENTRIES; i++)
+          targets.push_back(cold[next_cold++]);
+        check_stale_every_pmt_entry(space, fillers, targets, demaps);
+        warm(asids[space], hot, "stale entries warm-up");
+        quiesce("stale entries warm-up");
+      end
 
       // A demap leaves a WAIT entry alone: its walk is sent later and reads
       // the new page table, so the page is walked once.
