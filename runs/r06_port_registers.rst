@@ -61,7 +61,7 @@ Placed setup slack at SS           +84 ps               +56 ps
 Routed setup slack at SS           +95.0 ps             +108.3 ps
 Routed hold slack at SS / FF       +22.4 / +10.4 ps     +27.2 / +10.7 ps
 Hold buffers after routing         9,748                9,793
-Cell area after finishing          18,165 um2           18,265 um2
+Cell area after finishing          13,759 um2           13,859 um2
 Router and antenna violations      0                    0
 =================================  ===================  ====================
 

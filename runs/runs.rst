@@ -5,7 +5,9 @@ Gifu-TLB runs
 Each run that decided something is listed below, newest last. Timing is the
 setup slack at SS with 5% derates and 32 ps uncertainty, from the constraints
 of the functional mode; before the clock tree the clocks are ideal and hold
-is not judged. Areas are standard-cell area without taps, fill or macros.
+is not judged. Areas are standard-cell area without taps, fill or macros,
+except the final areas of r04 and r05, which are the flow's figure with the
+macros (4,226 um2) and taps (180 um2) counted in.
 
 .. list-table::
    :header-rows: 1
@@ -85,5 +87,16 @@ is not judged. Areas are standard-cell area without taps, fill or macros.
      - 1 edge at global route
      - 0 (router)
      - 70,712 synth.
-     - 18,265 final
+     - 13,859 final
      - r06_port_registers.rst
+   * - r07
+     - 1dee882
+     - whole sign-off, SIGNOFF PASS
+     - +113
+     - 0
+     - +10.4 (FF)
+     - as r06
+     - 0 (sign-off)
+     - 70,691 (size check)
+     - 13,859 (sign-off)
+     - r07_signoff_base.rst
