@@ -88,8 +88,9 @@ The load-store unit must keep ``req_valid`` high and all ``req_`` fields
 stable from the moment it raises ``req_valid`` until the transfer.
 ``req_ready`` comes from a flop, so the unit may use it early in the cycle.
 Requests accepted before a core reset are lost, and the unit is reset with
-the core. Lane i's pins sit above lane column i on the south edge, so the
-unit's lane outputs should be placed in the same order.
+the core. Lane i's pins sit above the west part of lane column i on the
+south edge, about 7 um wide beside the lane's replay macro, so the unit's
+lane outputs should be placed in the same order.
 
 4.2 Tag stage
 -------------
