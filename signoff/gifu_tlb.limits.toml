@@ -3,7 +3,8 @@
 kind = "block"
 kit  = "asap7"
 
-# planned size is about 50,000 cells; this is a ceiling at twice that
+# planned size is about 50,000 cells, and about 71,000 as synthesized with
+# 48 micro-TLB entries; this is a ceiling at twice the first estimate
 cells = 100000
 
 [limits]
@@ -105,3 +106,11 @@ min    = 99.9
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max    = 8
+
+# ---------------------------------------------------------------- outline
+# Frozen at RTL freeze: die 434.484 x 90.450 um around a core of
+# 430.164 x 86.130 um, the base netlist at 43.5% starting utilization.
+# Both revisions keep it.
+[[goal]]
+figure = "die_area_um2"
+max    = 39300
