@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 POPPY         ?= poppy
-SIM4_DIR      ?= build/sim4
+SIM4_DIR      ?= $(BUILD)/sim4
 SIM4_F        ?= $(SIM4_DIR)/files.f
 SIM4_THREADS  ?= 4
 SIM4_PERIOD   ?= 1.0667

@@ -2,7 +2,7 @@
 # synth.mk  Synthesis with gatesyn and equivalence with eqcheck
 # ----------------------------------------------------------------------------
 
-BUILD ?= build
+BUILD ?= build/base
 
 comma := ,
 empty :=
