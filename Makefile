@@ -5,14 +5,23 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DEFAULT_GOAL := help
 
-BUILD    ?= build
 REVISION ?= base
+BUILD    ?= build/$(REVISION)
 THREADS  ?= 4
 SIGNOFF  ?= signoff
-CONFIG   := signoff/gifu_tlb.toml
+CONFIG   := signoff/gifu_tlb.toml -D revision=$(REVISION)
 PYTHON   ?= python3
 
-RTL_FILES := $(shell $(PYTHON) -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
+DESIGN_JSON := $(if $(filter base,$(REVISION)),design.json,design_$(REVISION).json)
+RTL_FILES   := $(shell $(PYTHON) -c "import json;print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
+
+# ---------------------------------------------------------------- revisions
+# One RTL tree builds both revisions; the top parameter RAS selects ras.
+ifeq ($(REVISION),ras)
+SYNTH_PARAMETERS := RAS=1
+else ifneq ($(REVISION),base)
+$(error REVISION is base or ras, not $(REVISION))
+endif
 
 include tools/synth.mk
 include tools/pnr.mk

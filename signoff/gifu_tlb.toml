@@ -1,18 +1,18 @@
 # ----------------------------------------------------------------------------
 # gifu_tlb.toml  Sign-off configuration of the Gifu-TLB block
 # ----------------------------------------------------------------------------
-include = ["signoff/gifu_tlb.limits.toml", "signoff/gifu_tlb_power.toml"]
+include = ["signoff/gifu_tlb.limits.toml", "signoff/gifu_tlb_power.toml",
+           "signoff/gifu_tlb_$revision.toml"]
 name    = "gifu_tlb-$revision"
-design  = "design.json"
 
 [vars]
 revision = "base"
 
 # ---------------------------------------------------------------- files
 [files]
-synth = "build/synth/gifu_tlb.v"
-def   = "build/pnr/7_final.def"
-gds   = "build/pnr/7_final.gds"
+synth = "build/$revision/synth/gifu_tlb.v"
+def   = "build/$revision/pnr/7_final.def"
+gds   = "build/$revision/pnr/7_final.gds"
 
 # ---------------------------------------------------------------- modes
 [[mode]]

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 BENCH_F      ?= tb/bench.f
-BENCH_DIR    ?= build/bench
+BENCH_DIR    ?= $(BUILD)/bench
 BENCH_OBJ    := $(BENCH_DIR)/obj
 BENCH_BIN    := $(BENCH_OBJ)/Vgifu_tlb_tb
 BENCH_JOBS   ?= 4
