@@ -289,8 +289,10 @@ entry is made.
 
 Any other fill changes nothing and counts as a fill error (FILL_ERRORS). Its
 response credit is still returned. In the ``ras`` revision a fill whose
-entry has a tag parity error, or has been poisoned by one, is accepted by id
-alone, installs nothing, and wakes its waiting lanes, which look up again.
+id is a SENT entry with a tag or state parity error, or poisoned by one, is
+accepted by id alone, installs nothing, frees the entry, and wakes its
+waiting lanes, which look up again. A fill with the id of an entry that is
+not SENT is a fill error in both revisions.
 
 5.4 Demaps
 ----------
@@ -443,7 +445,8 @@ Bit    Name        Meaning
 1      IDLE        no slot valid, all PMT entries FREE, pipeline and output
                    empty
 2      RAS_ERROR   a tag parity error has been seen since the last core
-                   reset (``ras`` only, always 0 in ``base``)
+                   reset (``ras`` only, always 0 in ``base``); a core reset
+                   alone clears it, an APB reset does not
 =====  ==========  ==========================================================
 
 ``ras_error`` follows RAS_ERROR.
@@ -487,8 +490,9 @@ Bit    Name           Rev    Meaning
                              writes inverted parity in all its data words
 1      TLB_TAG        ras    the next fill installed in the micro-TLB stores
                              its tag with an error
-2      PMT_TAG        ras    the next PMT allocation stores its tag with an
-                             error
+2      PMT_TAG        ras    the PMT entries allocated in the next cycle in
+                             which the table allocates (both, if both ports
+                             allocate) store their tags with an error
 3      TAG_FLIP       ras    error kind for bits 1 and 2: 0 inverts the tag's
                              parity bit, 1 inverts VPN bit 0 and keeps the
                              parity of the true tag
@@ -537,8 +541,9 @@ n   Name            Event
                     entry
 7   DEMAPS          demap executed, from the link or from APB
 8   MULTI_HITS      lookup that matched more than one entry
-9   PARITY_ERRORS   data parity error on a hit, and in ``ras`` each tag parity
-                    error found
+9   PARITY_ERRORS   data parity error on a hit, per port, and in ``ras`` each
+                    micro-TLB entry found with a tag parity error and each
+                    PMT entry poisoned (see below)
 10  FILL_ERRORS     fill that changed nothing (section 5.3)
 11  REPLAYS         pass of a request after its first, not in bypass
 12  TRANSFERS       translation transferred on the ``xl_`` port
@@ -547,6 +552,12 @@ n   Name            Event
 A pass in bypass moves no counter other than REQUESTS and TRANSFERS. Fills,
 demaps and walks are counted as usual while bypass is on. A tag parity error
 already counted for a poisoned entry is not counted again at its fill.
+
+PARITY_ERRORS adds every event of a cycle, however many. In ``ras`` a
+micro-TLB entry found with bad tag parity by a lookup on both ports, or by a
+fill's search, counts once and is invalidated, so it is not found again. A
+PMT entry counts once, in the cycle in which it is poisoned. The rules of
+the ``ras`` checks are given in "Gifu-TLB specification", section 12.
 
 9 Resets at the ports
 =====================
@@ -675,3 +686,39 @@ entry, slot or id, the outcome or the statement that the order is free.
      - The write wins, and the written value stands.
    * - A DEMAP_VPN write while a demap is in progress
      - The value is stored, and the demap in progress keeps its own VPN.
+   * - ``ras``: a tag parity error on both lookup ports in one cycle
+     - Each port whose only match is the bad entry misses. The entry is
+       invalidated and disabled and counts once in PARITY_ERRORS. Two bad
+       entries count twice.
+   * - ``ras``: a multi-hit in which one match has bad parity
+     - The bad match is no match. One good match remaining is a hit, two or
+       more are a multi-hit. The bad entry is invalidated, disabled and
+       counted.
+   * - ``ras``: a fill whose search or victim meets a bad micro-TLB entry
+     - The bad entry is no match, so the fill writes a victim, and never the
+       entry found bad in that cycle. The bad entry is invalidated, disabled
+       and counted.
+   * - ``ras``: a demap meeting a micro-TLB entry with bad parity
+     - The demap removes every entry that it matches, whatever its parity,
+       and counts nothing. An entry whose corrupted tag escapes the demap is
+       found at its next match.
+   * - ``ras``: a PMT error on an entry that a fill reaches in the same cycle
+     - The fill sees the error. If the entry is SENT the fill is accepted by
+       id alone, installs nothing, frees the entry and wakes its slots. The
+       error counts once.
+   * - ``ras``: a PMT error on an entry that a demap reaches in the same
+       cycle
+     - The demap marks the entry stale as in ``base``. The entry is also
+       poisoned, and its fill is accepted by id alone.
+   * - ``ras``: a merge or FILLED take on a PMT entry whose error appears in
+       that cycle
+     - The entry takes no merge and gives no data. The miss allocates
+       another entry, or waits for any entry.
+   * - ``ras``: a poisoned WAIT entry at the head of the walk queue
+     - No walk is sent and no walk credit is used. The entry is freed and its
+       slots are woken, in the same cycle as a walk would have been sent.
+   * - ``ras``: a tag parity error in the cycle of a PARITY_ERRORS clear
+     - The clear wins, and the error is not counted. RAS_ERROR is still set.
+   * - ``ras``: a core reset with RAS_ERROR set
+     - RAS_ERROR, ``ras_error``, the disable bits and the tables clear. An
+       access in the first cycle after the reset works as after power-up.

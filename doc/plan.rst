@@ -1082,7 +1082,8 @@ S6     each port's PPN, size and fault to all 16 lane columns, up to about
 all    registered ``xl_ready`` fanned out as the stall to all stages
 =====  ====================================================================
 
-About one gate delay is left free in S3 for the ``ras`` parity qualifier.
+About one gate delay is left free in S3 for the ``ras`` parity qualifier,
+which section 12.2 uses.
 Timing through the SRAM macros rests on their typical-only Liberty model, so
 those figures are estimates and the sign-off derate for typical-only
 instances applies.
@@ -1091,40 +1092,116 @@ instances applies.
 =================
 
 The ``ras`` revision adds even parity to each micro-TLB tag and each PMT
-tag, for about 4,000 cells on the hit path. It waits on the data-centre
+entry, for about 4,000 cells on the hit path. It waits on the data-centre
 SKU's RAS review, so both revisions are built and signed off from the same
 checkout. Outline, pin names and positions, and macro count stay those of
 ``base``. A project script compares the two abstracts. The rules below are
 set for ``ras`` and are not built in ``base``.
 
-The parity bit of a micro-TLB tag covers VPN, ASID and SIZE, and that of a
-PMT tag covers VPN and ASID. Parity is checked on each tag match: a lookup
-hit, a fill's search, a PMT merge or take of FILLED data, and a fill's
-check of its entry. A tag parity error has the following effects:
+12.1 Revision parameter
+-----------------------
 
-* the match is treated as no match, so a hit becomes a miss;
-* a micro-TLB entry is invalidated;
-* a PMT entry is poisoned, not freed;
-* PARITY_ERRORS counts it and STATUS.RAS_ERROR is set, which drives
-  ``ras_error``.
+The top-level parameter ``RAS`` selects the revision at elaboration: 0
+builds ``base`` and 1 builds ``ras``. Each revision's design description
+and synthesis set it. The ``ras`` logic sits in generate blocks, so that
+``base`` elaborates to exactly the logic of the RTL freeze. ID.REVISION
+reads the parameter.
 
-A poisoned PMT entry takes no merge and gives no FILLED data, but keeps its
-id until its walk has been sent and filled, so two walks never share an id.
-A WAIT entry's walk is still sent.
+12.2 Micro-TLB tag parity
+-------------------------
 
-A fill first checks its entry's parity. If the parity is bad or the entry is
-poisoned, the fill is accepted by id alone: the error is reported, the
-entry's waiting slots are woken, and the entry is freed without installing.
-The woken slots then miss again. Without this rule a flipped VPN bit in a
-PMT tag would make the entry reject its fill as a fill error and hang its
-slots.
+Each micro-TLB entry holds one parity bit over its VPN, ASID, SIZE and
+VALID. A fill writes it for the new tag with VALID set. Each invalidation
+(demap, multi-hit, data parity error, tag parity error, duplicate dropped by
+a fill) inverts the parity bit together with VALID, so that an error already
+in the tag stays visible and a later upset of VALID alone is seen.
 
-STATUS.RAS_ERROR and ``ras_error`` stay set until a core reset. Data parity
-errors keep their ``base`` behaviour.
+The parity of each entry is computed from its stored bits, independently of
+the key, and enters each match in the last gate of the compare in S3. The
+checks are listed below.
 
-Error injection is extended so that a stored tag bit can be flipped, not
-only the parity bit. The ``ras`` fields of ERR_INJECT are given in
-"Gifu-TLB interface", section 7.
+==================  ======================================================
+Match               Outcome of a match with bad parity
+==================  ======================================================
+Lookup, port 0/1    no match, so a single hit becomes a miss
+Fill's search       no match, so the fill writes its victim
+Demap               not checked; every matching entry is removed
+==================  ======================================================
+
+An entry found with bad parity is invalidated in S4 and disabled. A disabled
+entry never matches and is never chosen as a victim, until a core reset. If
+one of several matches of a lookup has bad parity, only the good ones count,
+so a single good match remains a hit and MULTI_HITS counts only two or more
+good matches. A fill never writes an entry that S4 finds bad in the same
+cycle. When every entry is disabled, a fill installs nothing.
+
+12.3 PMT parity
+---------------
+
+Each PMT entry holds a tag parity bit over its VPN and ASID, written with the
+key at allocation, and a state parity bit over its state, stale and poisoned
+bits, written again at each change of them. Both are checked every cycle for
+each entry that is not FREE. A FREE entry's key and parity are not reset and
+are never checked. An entry whose check fails is poisoned and disabled in the
+next cycle, and the failing check itself already counts as poisoned for the
+decisions of that cycle. A poisoned entry takes no merge and gives no FILLED
+data. What happens next depends on its state.
+
+==========  =============================================================
+State       Poisoned entry
+==========  =============================================================
+WAIT        At the head of the walk queue it is dropped without a walk or
+            a walk credit. It is freed, and its waiting slots are woken as
+            by a fill.
+SENT        It keeps its id until its fill arrives, so two walks never share
+            an id. The fill is accepted by its id alone, installs nothing,
+            wakes the waiting slots and frees the entry.
+FILLED      It gives no data and is freed as usual when its fill reaches S5.
+==========  =============================================================
+
+Only a SENT entry accepts a fill by id alone. A fill with the id of a FREE,
+WAIT or FILLED entry is a fill error as in ``base``, whatever that entry's
+parity. Slots woken by a dropped or poisoned entry look up again, miss and
+allocate a new entry. Allocation skips disabled entries until a core reset.
+When every PMT entry is disabled, misses wait for any entry until a core
+reset.
+
+12.4 Reporting
+--------------
+
+Each tag parity error sets STATUS.RAS_ERROR, which drives ``ras_error``
+from a register. Both stay set until a core reset. Data parity errors keep
+their ``base`` behaviour and do not set RAS_ERROR.
+
+PARITY_ERRORS adds, in each cycle, the number of lookup ports whose hit
+failed data parity, the number of micro-TLB entries found with bad tag
+parity by that cycle's lookup or fill search, and the number of PMT entries
+poisoned in that cycle. An entry seen by both lookup ports counts once, and a
+poisoned PMT entry is not counted again at its drop or its fill. All events
+of one cycle are counted, up to 66 in theory. An entry is found once,
+since it no longer matches once invalidated.
+
+12.5 Error injection
+--------------------
+
+Error injection can flip a stored tag bit as well as a parity bit. The
+``ras`` fields of ERR_INJECT are given in "Gifu-TLB interface", section 7.
+A micro-TLB injection applies to the next fill that installs. A PMT
+injection applies to the entries allocated in the next cycle in which the
+table allocates, both of them if both ports allocate.
+
+12.6 Residual cases
+-------------------
+
+Parity finds every single-bit upset of a covered bit in an entry that is
+checked. The cases below are not covered.
+
+* Two upsets in one tag or one state word.
+* An upset of a FREE PMT entry's state that makes it look busy while no
+  walk queue position or slot refers to it. The entry is poisoned and
+  disabled and stays out of use until a core reset.
+* An upset of a disable bit. A disabled entry is only left unused, and a
+  cleared one is found again by its parity.
 
 13 Verification
 ===============
@@ -1161,7 +1238,7 @@ revision and runs the ``ras`` cases only there.
 
 The test plan is listed below, with the cases of "Gifu-TLB design review"
 that each part covers. Parts that share traffic run in one testbench run,
-named by its plusargs. The test plan has eight runs, with the random run
+named by its plusargs. The test plan has nine runs, with the random run
 made with seeds 1 and 2. Each run ends with the pass line that sign-off
 reads, and all runs together stay under 40 seconds.
 
@@ -1222,6 +1299,21 @@ reads, and all runs together stay under 40 seconds.
        bypass and data parity injection. In ``ras``, TLB and PMT tag errors
        by parity bit and by flipped VPN bit, on SENT entries.
      - R5, A3
+   * - Tag parity
+     - ``test=ras``
+     - In ``ras``: a tag error on port 0, on port 1 and on both ports in one
+       cycle; a multi-hit with one bad match; a 2 MB entry with a tag error
+       hit by two pages of one pass while PMT entries carry errors (the
+       count of section 12.4); a flipped VPN bit in a SENT PMT entry with
+       slots waiting (accepted by id, slots finish); a poisoned WAIT entry
+       dropped at the walk queue head (no walk sent); a fill with the id of
+       a FREE entry (fill error); an error on an entry that a fill or a
+       demap reaches in the same cycle; an entry disabled after its error
+       and not allocated again; injection by APB while traffic runs; a core
+       reset alone with RAS_ERROR set, and an access in the first cycle
+       after it. In ``base``: ID.REVISION is 0, ERR_INJECT bits 1 to 3 read
+       0 and ``ras_error`` stays low.
+     - D1 to D5
    * - Demaps
      - ``test=demap``
      - Page, ASID and all demaps from the link and from APB, of all sizes,
