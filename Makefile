@@ -47,12 +47,48 @@ signoff-function:
 # The whole run on the routed design, and its layout and timing groups alone
 # SIGNOFF_ARGS=--record writes the run's figures into runs/signoff.csv.
 SIGNOFF_ARGS ?=
-# The own checks and the command all run; the target fails if any failed.
-signoff: $(BUILD)/pnr/7_final.def $(BUILD)/pnr/7_final.gds
+REVISIONS    := base ras
+
+# Both revisions from a clean checkout: the layouts side by side at four
+# threads each, then the own checks of each, then the command on each. The
+# command runs one revision at a time, because a whole run of this size
+# takes most of the machine's memory. The target fails if anything failed.
+.PHONY: signoff-layouts signoff-own signoff-revision signoff-command
+signoff:
+	@mkdir -p build
+	@status=0; pids=""; \
+	for revision in $(REVISIONS); do \
+	  $(MAKE) REVISION=$$revision signoff-layouts > build/signoff-layouts-$$revision.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for revision in $(REVISIONS); do \
+	  tail -3 build/signoff-layouts-$$revision.log; \
+	  $(MAKE) REVISION=$$revision signoff-own || status=1; \
+	done; \
+	for revision in $(REVISIONS); do \
+	  $(MAKE) REVISION=$$revision signoff-command || status=1; \
+	done; \
+	exit $$status
+
+signoff-layouts: $(BUILD)/pnr/7_final.def $(BUILD)/pnr/7_final.gds
+
+# The own checks of one revision's routed design
+signoff-own: $(BUILD)/pnr/7_final.def $(BUILD)/pnr/7_final.gds
 	@status=0; \
 	$(MAKE) scan-chains scan-sim xcheck SCAN_STAGE=7_final || status=1; \
 	$(MAKE) check-final port-registers || status=1; \
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full || status=1; \
+	exit $$status
+
+signoff-command: $(BUILD)/pnr/7_final.def $(BUILD)/pnr/7_final.gds
+	$(if $(filter ras,$(REVISION)),$(MAKE) REVISION=base signoff-layouts)
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full
+
+# One revision alone: its own checks and the command
+signoff-revision: $(BUILD)/pnr/7_final.def $(BUILD)/pnr/7_final.gds
+	@status=0; \
+	$(MAKE) signoff-own || status=1; \
+	$(MAKE) signoff-command || status=1; \
 	exit $$status
 
 signoff-layout: $(BUILD)/pnr/7_final.def
@@ -100,13 +136,30 @@ reset-paths: $(BUILD)/pnr/4_place.def
 	@tail -3 $(BUILD)/pnr/reports/4_place_reset_paths.rpt
 
 # ---------------------------------------------------------------- CI
-# The test command of the README: function, flow to placement, equivalence,
-# early sign-off and the floorplan check.
-.PHONY: ci ci-steps
+# The test command of the README: for each revision, side by side, the
+# function checks, the flow to placement, equivalence, the early sign-off
+# and the floorplan check; and the proof of mutant 91 once.
+.PHONY: ci ci-steps ci-revision
 ci:
+	@mkdir -p build
+	@status=0; pids=""; \
+	for revision in $(REVISIONS); do \
+	  $(MAKE) REVISION=$$revision ci-revision > build/ci-$$revision.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for revision in $(REVISIONS); do \
+	  echo "==== $$revision"; tail -40 build/ci-$$revision.log; \
+	  grep -E "^SIGNOFF (PASS|PARTIAL|OPEN|FAIL|ERROR)" build/ci-$$revision.log || true; \
+	done; \
+	$(MAKE) mutant91 || status=1; \
+	echo "ci: $$( [ $$status = 0 ] && echo passed || echo FAILED )"; \
+	exit $$status
+
+ci-revision:
 	$(MAKE) -j 3 ci-steps
 
-ci-steps: lint signoff-function place equivalence signoff-early check-placed scan-chains reset-paths mutant91
+ci-steps: lint signoff-function place equivalence signoff-early check-placed scan-chains reset-paths
 
 .PHONY: help
 help:
