@@ -82,15 +82,16 @@ EQCHECK_HINTS    ?= $(SYNTH_DIR)/stages
 EQCHECK_THREADS  ?= 4
 EQCHECK_BUDGET   ?= 3600
 EQCHECK_GOLDEN_X ?= free
+EQCHECK_STAMP    ?= eqcheck
 
 EQCHECK_LIBERTY := $(subst $(space),$(comma)$(space),$(strip $(patsubst %,'%',$(SYNTH_LIBERTY))))
 
-$(eval $(call content_stamp,eqcheck,$(EQCHECK_NETLIST) $(SYNTH_RTL) tools/eqcheck.yaml.in tools/synth.mk,gatesyn --version; eqcheck --version; echo '$(SYNTH_PARAMETERS) $(EQCHECK_GOLDEN_X)'))
+$(eval $(call content_stamp,$(EQCHECK_STAMP),$(EQCHECK_NETLIST) $(SYNTH_RTL) tools/eqcheck.yaml.in tools/synth.mk,gatesyn --version; eqcheck --version; echo '$(SYNTH_PARAMETERS) $(EQCHECK_GOLDEN_X)'))
 
 .PHONY: eqcheck
 eqcheck: $(EQCHECK_DIR)/equivalent
 
-$(EQCHECK_DIR)/equivalent: $(BUILD)/stamps/eqcheck.sha
+$(EQCHECK_DIR)/equivalent: $(BUILD)/stamps/$(EQCHECK_STAMP).sha
 	@rm -f $@
 	set -eo pipefail; \
 	work=$$(realpath -m $(EQCHECK_DIR)); \
@@ -108,6 +109,23 @@ $(EQCHECK_DIR)/equivalent: $(BUILD)/stamps/eqcheck.sha
 	  || echo "the reference holds the findings above (in/ref.findings), golden_x is $(EQCHECK_GOLDEN_X)"; \
 	eqcheck --config job.yaml 2>&1 | tee eqcheck.out
 	@touch $@
+
+# ---------------------------------------------------------------- frozen RTL
+# The base revision of this tree against the RTL of the freeze commit, taken
+# from the history: eqcheck proves the base netlist equal to the frozen RTL.
+FROZEN_COMMIT := 53489cf
+FROZEN_DIR    := $(BUILD)/frozen-rtl
+
+.PHONY: eqcheck-frozen
+eqcheck-frozen: $(SYNTH_DIR)/gifu_tlb.v
+	@test "$(SYNTH_PARAMETERS)" = "" || { echo "eqcheck-frozen compares the base revision only"; exit 1; }
+	rm -rf $(FROZEN_DIR); mkdir -p $(FROZEN_DIR)
+	git archive $(FROZEN_COMMIT) rtl | tar -x -C $(FROZEN_DIR)
+	cp $(SYNTH_DIR)/gifu_tlb.v $(FROZEN_DIR)/gifu_tlb.v
+	cp -r $(SYNTH_DIR)/stages $(FROZEN_DIR)/stages
+	$(MAKE) eqcheck EQCHECK_STAMP=eqcheck-frozen EQCHECK_DIR=$(BUILD)/eqcheck-frozen \
+	  EQCHECK_NETLIST=$(FROZEN_DIR)/gifu_tlb.v EQCHECK_HINTS=$(FROZEN_DIR)/stages \
+	  SYNTH_RTL_ALL="$(addprefix $(FROZEN_DIR)/,$(SYNTH_RTL_ALL))"
 
 # ---------------------------------------------------------------- tool presence
 # CI calls this first: a missing tool stops the run before any stage.
