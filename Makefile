@@ -26,6 +26,7 @@ endif
 include tools/synth.mk
 include tools/pnr.mk
 include tools/scan.mk
+include tools/views.mk
 include flow/power.mk
 include tools/sim.mk
 include tb/bench.mk
@@ -113,3 +114,4 @@ help:
 	@echo "make ci                 the test command: what CI runs"
 	@echo "make lint bench refcheck synth equivalence floorplan place check-placed"
 	@echo "make signoff-function signoff-early model picture"
+	@echo "make views model-ports  hand-off views of REVISION, SS model against flat timing"
