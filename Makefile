@@ -90,6 +90,34 @@ port-registers: $(BUILD)/pnr/7_final.def
 	  grep -q "^0 failures" $(BUILD)/pnr/reports/7_final_ports_$$corner.rpt || failed=1; \
 	done; exit $$failed
 
+# ---------------------------------------------------------------- abstracts
+# The revisions must match in outline, pins and pin lists of their timing
+# models. The cases hold one reference and two faults that the check must
+# find: a pin moved along its edge, and a pin left out.
+ABSTRACTS_FIRST  ?= build/base/views
+ABSTRACTS_SECOND ?= build/ras/views
+ABSTRACT_CASES   := tests/cases/abstracts
+
+.PHONY: abstracts abstracts-cases
+abstracts:
+	$(PYTHON) checks/abstracts.py $(ABSTRACTS_FIRST) $(ABSTRACTS_SECOND)
+
+# A case passes only when the check finds a difference (exit 1, not an
+# error) that names the changed pin.
+abstracts-cases:
+	@mkdir -p $(BUILD)
+	$(PYTHON) checks/abstracts.py $(ABSTRACT_CASES)/reference $(ABSTRACT_CASES)/reference
+	@for case in pin_moved:mmu_walk_valid pin_missing:xl_valid; do \
+	  folder=$${case%%:*}; pin=$${case##*:}; status=0; \
+	  $(PYTHON) checks/abstracts.py $(ABSTRACT_CASES)/reference $(ABSTRACT_CASES)/$$folder \
+	    > $(BUILD)/abstracts_$$folder.txt || status=$$?; \
+	  cat $(BUILD)/abstracts_$$folder.txt; \
+	  if [ $$status -ne 1 ] || ! grep -q " $$pin[ :]" $(BUILD)/abstracts_$$folder.txt; then \
+	    echo "abstracts-cases: $$folder not found (exit $$status)"; exit 1; \
+	  fi; \
+	  echo "abstracts-cases: $$folder found"; \
+	done
+
 # ---------------------------------------------------------------- reset timing
 # Each domain's reset leaves its synchronizer's pipe flop as a timed path;
 # the script fails if a pipe drives no timed flop or misses.
@@ -107,7 +135,8 @@ reset-paths: $(BUILD)/pnr/4_place.def
 ci:
 	$(MAKE) -j 3 ci-steps
 
-ci-steps: lint signoff-function place equivalence signoff-early check-placed scan-chains reset-paths mutant91
+ci-steps: lint signoff-function place equivalence signoff-early check-placed scan-chains reset-paths mutant91 \
+          abstracts-cases
 
 .PHONY: help
 help:
@@ -115,3 +144,4 @@ help:
 	@echo "make lint bench refcheck synth equivalence floorplan place check-placed"
 	@echo "make signoff-function signoff-early model picture"
 	@echo "make views model-ports  hand-off views of REVISION, SS model against flat timing"
+	@echo "make abstracts abstracts-cases"
