@@ -26,6 +26,7 @@ endif
 include tools/synth.mk
 include tools/pnr.mk
 include tools/scan.mk
+include tools/views.mk
 include flow/power.mk
 include tools/sim.mk
 include tb/bench.mk
@@ -125,6 +126,34 @@ port-registers: $(BUILD)/pnr/7_final.def
 	  grep -q "^0 failures" $(BUILD)/pnr/reports/7_final_ports_$$corner.rpt || failed=1; \
 	done; exit $$failed
 
+# ---------------------------------------------------------------- abstracts
+# The revisions must match in outline, pins and pin lists of their timing
+# models. The cases hold one reference and two faults that the check must
+# find: a pin moved along its edge, and a pin left out.
+ABSTRACTS_FIRST  ?= build/base/views
+ABSTRACTS_SECOND ?= build/ras/views
+ABSTRACT_CASES   := tests/cases/abstracts
+
+.PHONY: abstracts abstracts-cases
+abstracts:
+	$(PYTHON) checks/abstracts.py $(ABSTRACTS_FIRST) $(ABSTRACTS_SECOND)
+
+# A case passes only when the check finds a difference (exit 1, not an
+# error) that names the changed pin.
+abstracts-cases:
+	@mkdir -p $(BUILD)
+	$(PYTHON) checks/abstracts.py $(ABSTRACT_CASES)/reference $(ABSTRACT_CASES)/reference
+	@for case in pin_moved:mmu_walk_valid pin_missing:xl_valid; do \
+	  folder=$${case%%:*}; pin=$${case##*:}; status=0; \
+	  $(PYTHON) checks/abstracts.py $(ABSTRACT_CASES)/reference $(ABSTRACT_CASES)/$$folder \
+	    > $(BUILD)/abstracts_$$folder.txt || status=$$?; \
+	  cat $(BUILD)/abstracts_$$folder.txt; \
+	  if [ $$status -ne 1 ] || ! grep -q " $$pin[ :]" $(BUILD)/abstracts_$$folder.txt; then \
+	    echo "abstracts-cases: $$folder not found (exit $$status)"; exit 1; \
+	  fi; \
+	  echo "abstracts-cases: $$folder found"; \
+	done
+
 # ---------------------------------------------------------------- reset timing
 # Each domain's reset leaves its synchronizer's pipe flop as a timed path;
 # the script fails if a pipe drives no timed flop or misses.
@@ -138,7 +167,8 @@ reset-paths: $(BUILD)/pnr/4_place.def
 # ---------------------------------------------------------------- CI
 # The test command of the README: for each revision, side by side, the
 # function checks, the flow to placement, equivalence, the early sign-off
-# and the floorplan check; and the proof of mutant 91 once.
+# and the floorplan check; then once the proof of mutant 91 and the
+# abstracts check on its bad inputs.
 .PHONY: ci ci-steps ci-revision
 ci:
 	@mkdir -p build
@@ -152,7 +182,7 @@ ci:
 	  echo "==== $$revision"; tail -40 build/ci-$$revision.log; \
 	  grep -E "^SIGNOFF (PASS|PARTIAL|OPEN|FAIL|ERROR)" build/ci-$$revision.log || true; \
 	done; \
-	$(MAKE) mutant91 || status=1; \
+	$(MAKE) mutant91 abstracts-cases || status=1; \
 	echo "ci: $$( [ $$status = 0 ] && echo passed || echo FAILED )"; \
 	exit $$status
 
@@ -166,3 +196,5 @@ help:
 	@echo "make ci                 the test command: what CI runs"
 	@echo "make lint bench refcheck synth equivalence floorplan place check-placed"
 	@echo "make signoff-function signoff-early model picture"
+	@echo "make views model-ports  hand-off views of REVISION, SS model against flat timing"
+	@echo "make abstracts abstracts-cases"
