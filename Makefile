@@ -50,10 +50,11 @@ signoff-function:
 SIGNOFF_ARGS ?=
 REVISIONS    := base ras
 
-# Both revisions from a clean checkout: the layouts side by side at four
-# threads each, then the own checks of each, then the command on each. The
-# command runs one revision at a time, because a whole run of this size
-# takes most of the machine's memory. The target fails if anything failed.
+# Both revisions from a clean checkout: the layouts and their views side by
+# side at four threads each, then the own checks of each and the abstracts
+# check, then the command on each. The command runs one revision at a time,
+# because a whole run of this size takes most of the machine's memory. The
+# target fails if anything failed.
 .PHONY: signoff-layouts signoff-own signoff-revision signoff-command
 signoff:
 	@mkdir -p build
@@ -67,12 +68,14 @@ signoff:
 	  tail -3 build/signoff-layouts-$$revision.log; \
 	  $(MAKE) REVISION=$$revision signoff-own || status=1; \
 	done; \
+	$(MAKE) abstracts || status=1; \
 	for revision in $(REVISIONS); do \
 	  $(MAKE) REVISION=$$revision signoff-command || status=1; \
 	done; \
 	exit $$status
 
 signoff-layouts: $(BUILD)/pnr/7_final.def $(BUILD)/pnr/7_final.gds
+	$(MAKE) views
 
 # The own checks of one revision's routed design
 signoff-own: $(BUILD)/pnr/7_final.def $(BUILD)/pnr/7_final.gds
