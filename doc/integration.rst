@@ -9,19 +9,66 @@ Gifu-TLB is the L1 TLB and lane address coalescer of one shader core. It is
 placed 96 times on the chip, once per core, in a strip between the
 load-store unit (south) and the L1 data cache's tag stage (north), and it
 talks to the GPU MMU over a credit link on its west edge. It is delivered as
-a flat hard block in ASAP7, in two revisions (``base`` and ``ras``) with the
-same outline, pins and macros. Its behaviour at the ports is specified in
-"Gifu-TLB interface", and its design in "Gifu-TLB specification".
+a flat hard block in ASAP7 with 21 SRAM macros, in two revisions built from
+one source. The ``base`` revision is the design of the RTL freeze, and the
+``ras`` revision adds tag parity ("Gifu-TLB specification", section 12).
+Both have the same outline and pins, so either can take the block's place
+in the chip floorplan. Its behaviour at the ports is specified in "Gifu-TLB
+interface", and its design in "Gifu-TLB specification".
 
-These notes give what the chip must provide around the block. The core
-measures 430.3 x 86.1 um and is fixed at RTL freeze ("Gifu-TLB
-specification", section 7.4).
+These notes give what the chip must provide around the block and what it
+receives. Figures of the ``base`` revision come from run r07, the whole
+sign-off of the routed layout of commit 1dee882.
+
+1.1 Outline
+-----------
+
+The outline was fixed at RTL freeze ("Gifu-TLB specification", section
+7.4). The die measures 434.484 x 90.450 um around a core of
+430.164 x 86.130 um, with 2.16 um between die and core edge on every side.
+Positions in these notes are in um from the lower left corner of the die,
+which is the origin of the abstract.
+
+1.2 Pins
+--------
+
+Every signal pin is a shape of 0.024 x 0.084 um on the die edge. Lanes 0 to
+7 lie west of the centre column and lanes 8 to 15 east of it, at a pitch of
+20.64 um. The lane positions below hold to within 0.06 um. The pin groups
+are placed as follows.
+
+===============================================  =====  =====  ==============================
+Pins                                             Edge   Layer  Position
+===============================================  =====  =====  ==============================
+lane i of ``req_va`` and ``req_mask``            south  M5     7.0 um from x = 3.80 + 20.64 i
+                                                               (lanes 0 to 7) or
+                                                               103.79 + 20.64 i (8 to 15)
+``req_valid``, ``req_ready``, ``req_asid``,      south  M5     x = 182.4 to 265.6, in that
+``req_state``                                                  order
+lane i of ``xl_pa``, ``xl_fault`` and            north  M5     19.2 um from x = 2.89 + 20.64 i
+``xl_mask``                                                    (lanes 0 to 7) or
+                                                               102.88 + 20.64 i (8 to 15)
+``xl_valid``, ``xl_ready``, ``xl_state``         north  M5     x = 169.4 to 265.1, in that
+                                                               order
+``mmu_resp_`` ports                              west   M4     y = 3.5 to 55.4
+``mmu_walk_credit``, other ``mmu_walk_`` ports   west   M4     y = 56.0 to 87.0
+``scan_out``, ``scan_in``, ``scan_en``,          east   M4     y = 33.6 to 59.8, upwards
+``test_mode``, ``ras_error``, ``core_rst_n``
+``core_clk``                                     east   M4     y = 60.252
+``apb_clk``                                      east   M4     y = 60.492
+``apb_rst_n`` and the ``apb_`` ports             east   M4     y = 60.8 to 87.1, upwards
+===============================================  =====  =====  ==============================
+
+The abstract holds the exact shape of each pin. Signals of the block use no
+layer above M7.
 
 2 Clocks and resets
 ===================
 
-The chip provides the clocks and resets below. Each reaches its pin on the
-east edge.
+2.1 Signals
+-----------
+
+The chip provides the clocks and resets below.
 
 ==============  =============================================================
 Signal          Requirement
@@ -49,6 +96,42 @@ Either reset can be applied alone. A reset of ``core_clk`` alone drops the
 block's requests in flight, which is why the load-store unit is reset with
 it. A reset of ``apb_clk`` alone leaves the block's function untouched.
 
+2.2 Clock arrival
+-----------------
+
+The chip's clock tree should treat the ``core_clk`` pin as a sink with the
+block's insertion delay, so that the neighbours' registers and the block's
+port registers take the same edge. Any skew between them comes out of the
+port budgets of "Gifu-TLB specification", section 11.1. Those budgets count
+from the mean clock arrival at the block's registers, and the mode
+constraints name the register nearest that mean at all three corners as the
+reference of every port delay.
+
+The table below gives the arrivals of the ``base`` layout in ps after the
+edge at the pin, with the least and the most arrival of each interface in
+parentheses. The port register rows are late arrivals under the
+constraints' 5% derate (``make port-registers`` in r07). The other rows are
+the sign-off command's figures of r07. They are computed differently and lie
+about 5 to 6% lower for the same register (387.7 against 413.6 ps at SS for
+the latest request register).
+
+==================================  ====================  ====================  ====================
+Arrival                             SS                    TT                    FF
+==================================  ====================  ====================  ====================
+Request port registers (822)        398.2 (385.6, 413.6)  315.0 (300.7, 327.3)  271.0 (255.0, 281.5)
+Translation port registers (702)    396.3 (385.2, 409.0)  313.8 (306.2, 323.0)  270.2 (258.8, 277.1)
+MMU link port registers (133)       397.7 (397.1, 398.2)  314.5 (313.7, 315.1)  269.8 (268.9, 270.5)
+``core_clk``, mean of registers     372.7                 294.8                 253.6
+``core_clk``, port skew             15.0                  13.9                  13.1
+``apb_clk``, mean of registers      176.0                 139.4                 119.8
+==================================  ====================  ====================  ====================
+
+The insertion delay is about 127 ps shorter at FF than at SS. The chip's
+tree must match it at every corner, because hold at the ports is judged at
+FF and setup at SS. Clock pin
+slew at TT is at most 29.6 ps. The ``ras`` layout's arrivals at SS, TT and
+FF are RAS-FIGURE.
+
 3 MMU link
 ==========
 
@@ -59,24 +142,24 @@ block returns one. The MMU must reserve 4 walk slots for each core to match.
 
 The MMU's side of the link must follow these rules:
 
-* its port for this core is reset with ``core_rst_n``, so that both credit
-  counts restart together;
-* it sends nothing, neither a response nor a walk credit, in the first 4
-  ``core_clk`` cycles after ``core_rst_n`` rises;
-* its port for this core accepts walks from the 5th ``core_clk`` cycle after
+* Its port for this core is reset with ``core_rst_n``, so that both credit
+  counts restart together.
+* It sends nothing, neither a response nor a walk credit, in the first 4
+  ``core_clk`` cycles after ``core_rst_n`` rises.
+* Its port for this core accepts walks from the 5th ``core_clk`` cycle after
   ``core_rst_n`` rises, since a walk that reaches a port still in reset is
-  lost with its credit;
-* it sends a response only while it holds a response credit;
-* it answers each walk with one fill carrying the walk's id, VPN and ASID;
-* it changes a mapping in the page table before it sends the demap that
+  lost with its credit.
+* It sends a response only while it holds a response credit.
+* It answers each walk with one fill carrying the walk's id, VPN and ASID.
+* It changes a mapping in the page table before it sends the demap that
   removes the old one, and it takes the demap's credit as the sign that no
-  translation of the old mapping will be used any more;
-* it returns one walk credit for each walk slot that it frees, and never
+  translation of the old mapping will be used any more.
+* It returns one walk credit for each walk slot that it frees, and never
   more than the walks it received.
 
 Messages are single-cycle pulses without back-pressure. The link ports are
 registered within a few microns of their pins on both sides, with the
-outside budgets of "Gifu-TLB specification", section 11.
+outside budgets of "Gifu-TLB specification", section 11.1.
 
 4 Neighbours
 ============
@@ -88,9 +171,9 @@ The load-store unit must keep ``req_valid`` high and all ``req_`` fields
 stable from the moment it raises ``req_valid`` until the transfer.
 ``req_ready`` comes from a flop, so the unit may use it early in the cycle.
 Requests accepted before a core reset are lost, and the unit is reset with
-the core. Lane i's pins sit above the west part of lane column i on the
-south edge, about 7 um wide beside the lane's replay macro, so the unit's
-lane outputs should be placed in the same order.
+the core. Lane i's request pins lie over the west part of lane column i,
+beside the lane's replay macro (section 1.2), so the unit's lane outputs
+should be placed in the same order.
 
 4.2 Tag stage
 -------------
@@ -100,22 +183,19 @@ several translations, each with its ``xl_mask``, and translations of
 different requests can arrive out of request order. The tag stage matches
 them to their instruction by ``xl_state``. A lane with ``xl_fault`` = 1
 still carries a composed PA, which must not be used for an access. Lane i's
-pins sit above lane column i on the north edge.
+translation pins lie over lane column i.
 
 5 Power
 =======
 
-The block's supply pins are its M7 straps of VDD and VSS, which run north
-to south over the full height of the core. The chip's M8 straps run east to
-west across them, and each crossing of an M8 strap with an M7 strap of the
-same net is a feed point. M8 and M9 belong to the chip, and the block uses
-no layer above M7.
+5.1 Supply pins and feed points
+-------------------------------
 
-The static drop limit of 3 % per rail is shared between the levels. The
-block meets 1.5 % (10.5 mV at 0.7 V) from its feed points, and the chip's
-grid from the bumps to the feed points must stay within the other 1.5 %.
-At the block's 116 mW the chip's grid carries 166 mA on each rail into
-each copy.
+The block's supply pins are its M7 straps, 80 of ``VDD`` and 80 of ``VSS``,
+0.416 um wide at a pitch of 5.4 um for each net. They run north to south over
+the full height of the core (y = 2.151 to 88.299). The chip's M8 straps run
+east to west across them, and each crossing of an M8 strap with an M7 strap
+of the same net is a feed point. M8 and M9 belong to the chip.
 
 The block was analysed with the chip's M8 straps given in the table below.
 Offsets are strap centres above the block's origin.
@@ -125,25 +205,43 @@ Item                     Value
 =======================  ====================================
 M8 strap pitch           24 um for each net, VDD and VSS alternating
 M8 strap width           1.6 um
-M8 VDD offset            3.2 um, then every 24 um
-M8 VSS offset            15.2 um, then every 24 um
-M7 supply pin pitch      5.4 um, 80 pairs, 0.416 um wide
+M8 VDD straps            3.2, 27.2, 51.2 and 75.2 um
+M8 VSS straps            15.2, 39.2, 63.2 and 87.2 um
 Feed points              320 for each net
 =======================  ====================================
 
 The chip's M8 straps should land at these offsets in every copy, which
 holds when the copies stand on a vertical pitch that is a multiple of
-24 um. The block's drop was also analysed with the straps shifted by 6, 12
-and 18 um, and stayed within its share. A wider M8 pitch or narrower
-straps need a new analysis of the block.
+24 um. The placed design was also analysed with the straps shifted by 6, 12
+and 18 um, and stayed within its share ("Gifu-TLB specification", section
+10.6). A wider M8 pitch or narrower straps need a new analysis of the block.
+
+5.2 Static drop
+---------------
+
+The limit of 3% of 0.7 V (21 mV) per rail covers the whole path from the
+bumps to the cells, so the block's drop and the chip grid's drop add. The
+specification gives each level 1.5% ("Gifu-TLB specification", section
+10.3). At r07 the block took 1.27% (8.9 mV on ``VSS``, 8.7 mV on ``VDD``)
+from its 320 feed points, at TT with the workload's activity. This leaves the
+chip's grid 1.73% (12.1 mV) from the bumps to the feed points of a ``base``
+copy. The ``ras`` revision takes RAS-FIGURE. Until that is measured, the chip
+should hold its own grid to the specification's 1.5% (10.5 mV), so that
+either revision fits.
+
+The analysed power was 165.7 mW at TT, so each copy draws about 237 mA on
+each rail. Of that, 127.5 mW is the SRAM macros' power from their
+typical-only views, so the power and the drop are estimates. The worst
+points lie at the micro-TLB's data macros.
 
 6 Scan
 ======
 
 The block has full scan with 17 chains. Chains 0 to 15 are clocked by
 ``core_clk`` and stitched by location, each along one lane column with a
-strip of the centre column, and hold 1,111 or 1,112 flops. Chain 16 is
-clocked by ``apb_clk`` and holds 84 flops. The scan pins are the following.
+strip of the centre column. Chain 16 is clocked by ``apb_clk``. In ``base``
+the core chains hold 1,111 or 1,112 flops and chain 16 holds 84. The chain
+lengths of ``ras`` are RAS-FIGURE. The scan pins are the following.
 
 =================  ===  =====  =============================================
 Port               Dir  Width  Use
@@ -160,26 +258,181 @@ flops with asynchronous reset are outside the chains. The scan data pass
 from flop to flop through the QN outputs, so each flop inverts the value
 that it passes on, and the test patterns must allow for it.
 
-7 Hand-off views
+7 Error reporting
+=================
+
+7.1 ``ras_error``
+-----------------
+
+``ras_error`` is a ``core_clk`` output from a flop, with the output budget of
+the other functional ports ("Gifu-TLB specification", section 11.1). A
+receiver on another clock must synchronize it.
+
+In ``base`` the pin is tied low through its flop, which loads 0 at every
+``core_clk`` edge. In ``ras`` it follows STATUS.RAS_ERROR. It is set by a tag
+parity error in the micro-TLB or the pending-miss table and stays set until
+a core reset. An APB reset does not clear it, and data parity errors do not
+set it. In both revisions the flop sits in a scan chain, so the pin carries
+chain data during shift and must be ignored while ``test_mode`` is 1.
+
+7.2 Error injection
+-------------------
+
+Software can test the error path through ERR_INJECT, whose fields in each
+revision are listed below. The block clears each bit when it has used it.
+The full rules are in "Gifu-TLB interface", section 7.5.
+
+=====  =============  ==============  ==========================================
+Bit    Name           ``base``        ``ras``
+=====  =============  ==============  ==========================================
+0      DATA_PARITY    as in ``ras``   the next fill written into the micro-TLB
+                                      stores inverted data parity
+1      TLB_TAG        reads 0         the next fill installed stores its tag
+                                      with an error
+2      PMT_TAG        reads 0         the PMT entries allocated in the next
+                                      cycle in which the table allocates store
+                                      their tags with an error
+3      TAG_FLIP       reads 0         error kind for bits 1 and 2: 0 inverts
+                                      the parity bit, 1 inverts VPN bit 0
+=====  =============  ==============  ==========================================
+
+In ``base`` bits 1 to 3 ignore writes. In both revisions a data parity
+error on a hit turns it into a miss and counts in PARITY_ERRORS, without
+setting ``ras_error``. In ``ras`` a tag error found in the micro-TLB or the
+PMT disables the entry until a core reset, counts in PARITY_ERRORS and sets
+``ras_error``, and a hit on a bad micro-TLB tag becomes a miss. Software can
+tell the revisions apart by ID.REVISION.
+
+8 Revisions
+===========
+
+The two revisions are interchangeable in the floorplan. The table below
+gives what they share and where they differ.
+
+==============================  =========================  ==============================
+Item                            ``base``                   ``ras``
+==============================  =========================  ==============================
+Outline, pin names, positions   as in section 1            the same
+and layers
+SRAM macros                     21                         the same
+Port timing budgets             "Gifu-TLB specification",  the same
+                                section 11.1
+Synthesized cells               70,691 (r07)               RAS-FIGURE (about 4,000 more
+                                                           planned)
+Starting utilization            43.50% (r06)               RAS-FIGURE (at most 48%)
+ID.REVISION                     0                          1
+``ras_error``                   tied low                   sticky tag parity error
+PARITY_ERRORS                   data parity errors on      also each micro-TLB entry
+                                hits, per port             found with a tag error and
+                                                           each PMT entry poisoned
+ERR_INJECT bits 1 to 3          read 0                     tag error injection
+==============================  =========================  ==============================
+
+The timing models of the two revisions have the same pins and clock pins,
+while their arc values follow each layout.
+
+9 Hand-off views
 ================
 
-Each revision is handed over as the views below, built by the repository's
-Makefile from a clean checkout.
+9.1 Files
+---------
 
-=========  ==================================================================
-View       Contents
-=========  ==================================================================
-GDS        the routed layout with the SRAM macros merged
-LEF        the abstract, with outline, pins with layers and positions, M7
-           supply pins and obstructions on M1 to M7
-Liberty    timing models of the ports at the slow and fast corners
-netlist    Verilog of the routed design, with the scan chains stitched
-SPEF       parasitics of the routed design
-SDC        constraints of the ``func`` and ``shift`` modes
-=========  ==================================================================
+``make views REVISION=base`` and ``make views REVISION=ras`` each write the
+views of one revision from its routed layout into ``build/REVISION/views``.
+The files are the following.
 
-The two revisions have the same outline, pin names and pin positions, and a
-script in the repository shows that their abstracts match. The ``base``
-revision drives ``ras_error`` to 0, so the chip can wire the pin the same
-way for both. Timing through the SRAM macros rests on their typical-only
-models, so the Liberty views carry those paths as estimates.
+==================================  ==================================================
+File                                Contents
+==================================  ==================================================
+``gifu_tlb.gds``                    the routed layout
+``gifu_tlb.lef``                    the abstract, with the M7 supply pins
+``gifu_tlb_ss.lib``,                timing models at SS, TT and FF, one corner in each
+``gifu_tlb_tt.lib``,
+``gifu_tlb_ff.lib``
+``gifu_tlb.v``                      Verilog netlist of the routed design, with the
+                                    scan chains stitched
+``gifu_tlb_ss.spef``,               parasitics of the routed design for each corner
+``gifu_tlb_tt.spef``,
+``gifu_tlb_ff.spef``
+``gifu_tlb_func.sdc``,              constraints of the ``func`` and ``shift`` modes,
+``gifu_tlb_shift.sdc``              with the boundary budgets
+==================================  ==================================================
+
+``make views`` also compares every pin of the abstract with the routed DEF.
+On the ``base`` layout of r07 all 1,781 pins with their 1,939 shapes match.
+
+9.2 Abstract and layout
+-----------------------
+
+The abstract blocks M1 to M7 and the threshold voltage layers over the whole
+outline, because the chip routes only M8 and M9 across the block. The pins
+keep their own shapes, and ``VDD`` and ``VSS`` are pins of 80 M7 shapes
+each.
+
+The SRAM macros are empty cells in the GDS, because the kit has no layout
+for them. The chip's DRC and LVS must take them as black boxes with their
+LEF pins, as the block's sign-off did.
+
+9.3 Timing models
+-----------------
+
+Each timing model holds one corner and is written in a session of its own.
+With several corners loaded, every model would carry the slow corner's clock
+to output. The models are written from the functional constraints without
+their driving cells, because a driving cell on the clock port would be
+counted into every arc.
+
+The models' delay arcs carry no on-chip variation, while their setup and
+hold arcs already include the block's 5%. The chip must therefore derate the
+block as it derates a cell. The crossing bounds of the constraints start and
+end inside the block, so the models hold no arc between a port and the other
+clock. Timing through the SRAM macros rests on their typical-only views and
+is an estimate.
+
+The SS model was timed against flat timing of the routed ``base`` layout of
+r07 (``make model-ports``) on one input and one output of each interface.
+An input's figure is the setup that it needs before the capturing edge at
+the clock pin, and an output's figure is its latest arrival after the
+launching edge at the clock pin. The results are given below.
+
+===========  ==================  ===============  ==========  =========  ===============
+Interface    Port                Check            Model (ps)  Flat (ps)  Difference (ps)
+===========  ==================  ===============  ==========  =========  ===============
+request      ``req_valid``       setup            98.3        98.3       0.0
+request      ``req_ready``       clock to output  605.5       605.0      0.5
+translation  ``xl_ready``        setup            100.1       100.1      0.0
+translation  ``xl_valid``        clock to output  553.5       553.2      0.3
+MMU link     ``mmu_resp_valid``  setup            -130.2      -130.2     0.0
+MMU link     ``mmu_walk_valid``  clock to output  507.5       507.2      0.3
+APB          ``apb_psel``        setup            373.2       373.9      -0.7
+APB          ``apb_prdata[0]``   clock to output  707.8       707.1      0.7
+===========  ==================  ===============  ==========  =========  ===============
+
+The model agrees with flat timing within 0.7 ps. The setup of
+``mmu_resp_valid`` is negative because its register takes the clock about
+400 ps after the pin. The same comparison on the ``ras`` layout gives
+RAS-FIGURE.
+
+9.4 Parasitics and constraints
+------------------------------
+
+ASAP7 has one set of extraction rules, so the three SPEF files hold the same
+extraction.
+
+The mode constraints give each port its delay against the reference register
+that the block's constraints chose at all three corners. They name that
+register's clock pin, so they apply to the netlist with its parasitics and
+not to a timing model. The driving cells are named without their library, so
+that the cell is found at any corner.
+
+9.5 Abstracts check
+-------------------
+
+``make abstracts`` compares the views of the two revisions. It compares the
+size and origin of the abstracts, every pin's name, direction, use, layers
+and shapes, the supply pins, and at each corner the pin lists, directions
+and clock pins of the timing models. It prints each difference and fails on
+any. It has been seen to fail on an abstract with one pin moved and on one
+with a pin missing (``make abstracts-cases``). When it passes, the chip may
+swap one revision for the other in the floorplan. Its result on ``base``
+against ``ras`` is RAS-FIGURE.
