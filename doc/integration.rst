@@ -32,10 +32,10 @@ which is the origin of the abstract.
 1.2 Pins
 --------
 
-Every signal pin is a shape of 0.024 x 0.084 um on the die edge. Lanes 0 to
-7 lie west of the centre column and lanes 8 to 15 east of it, at a pitch of
-20.64 um. The lane positions below hold to within 0.06 um. The pin groups
-are placed as follows.
+Every signal pin is 0.024 um wide and reaches 0.084 um in from the die edge.
+Lanes 0 to 7 lie west of the centre column and lanes 8 to 15 east of it, at
+a pitch of 20.64 um. The lane positions below hold to within 0.06 um. The pin
+groups are placed as follows.
 
 ===============================================  =====  =====  ==============================
 Pins                                             Edge   Layer  Position
