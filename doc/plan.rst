@@ -816,7 +816,7 @@ North   M5     lane i's ``xl_pa``, ``xl_fault`` and ``xl_mask`` bits
                directly above lane column i, with ``xl_valid``, ``xl_ready``
                and ``xl_state`` at the centre column
 West    M4     ``mmu_`` ports, centred on the edge
-East    M6     ``core_clk`` at mid-height, then ``apb_clk``, resets,
+East    M4     ``core_clk`` above the scan pins, then ``apb_clk``, resets,
                ``apb_``, ``ras_error``, ``scan_`` and ``test_mode``
 ======  =====  ===============================================================
 
@@ -826,7 +826,8 @@ column. Signals route on M2 to M7.
 9 Clocking
 ==========
 
-``core_clk`` enters at mid-height of the east edge. A balanced binary trunk,
+``core_clk`` enters on the east edge, at the middle of its part above the
+scan pins (60.3 um above the die's lower edge). A balanced binary trunk,
 placed by script, runs along the strip to its centre and then splits in
 four levels to 16 taps, one at the middle of each lane column. The lane
 columns are evenly spaced on either side of the centre column, so each level
@@ -855,7 +856,8 @@ which includes the 2.16 um between die and core edge. The APB interface, an
 APB3 slave that decodes and answers within the access from logic, has no
 register at its pins and is left to the placer.
 Their clock arrival is held within the sign-off bound of their interface's
-mean arrival, which is the reference for the port budgets of section 11.
+mean arrival. The port budgets of section 11 count from the clock arrival at
+the register nearest the mean arrival of all registers of the clock.
 
 ``apb_clk`` enters on the east edge and drives a small tree in the APB
 column. In shift mode both clocks run at 10 ns through their functional
@@ -1038,8 +1040,9 @@ the workload's activity replaces them.
 11.1 Ports
 ----------
 
-The port budgets below count from the mean clock arrival at each
-interface's port registers. The time left inside is the clock period less
+The port budgets below count from the clock arrival at the register nearest
+the mean arrival of all registers of the clock, which lies within the port
+skew bound of each interface's port registers. The time left inside is the clock period less
 32 ps of uncertainty and the outside delay. The minimum outside delay
 is 0 for all ports.
 
