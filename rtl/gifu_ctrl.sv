@@ -5,7 +5,8 @@
 module gifu_ctrl
   import gifu_pkg::*;
 #(
-  parameter int CENTRE_COPIES = 8
+  parameter int CENTRE_COPIES = 8,
+  parameter bit RAS           = 1'b0
 ) (
   input  logic                     core_clk,
   input  logic                     core_rst_n,
@@ -83,6 +84,7 @@ module gifu_ctrl
   output logic                     demap_done,
 
   output logic                     event_replay,
+  input  logic                     tag_error,
   output logic                     ras_error
 );
 
@@ -312,10 +314,24 @@ module gifu_ctrl
   end
 
   // ==========================================================================
-  // RAS error output, not used in this revision
+  // RAS error output, held until a core reset
   // ==========================================================================
-  always_ff @(posedge core_clk) begin
-    ras_error <= 1'b0;
+  if (RAS) begin : g_ras_error
+    always_ff @(posedge core_clk) begin
+      if (core_reset) begin
+        ras_error <= 1'b0;
+      end else if (tag_error) begin
+        ras_error <= 1'b1;
+      end
+    end
+  end else begin : g_no_ras_error
+    logic tag_error_unused;
+
+    assign tag_error_unused = tag_error;
+
+    always_ff @(posedge core_clk) begin
+      ras_error <= 1'b0;
+    end
   end
 
   // ==========================================================================

@@ -4,7 +4,9 @@
 
 module gifu_pmt
   import gifu_pkg::*;
-(
+#(
+  parameter bit RAS = 1'b0
+) (
   input  logic                        clk,
   input  logic                        reset,
   input  logic                        scan_en,
@@ -26,6 +28,11 @@ module gifu_pmt
   // SEL stage keys, compared with the entries a cycle ahead
   input  logic [1:0][VPN_WIDTH-1:0]   select_vpn,
   input  logic [ASID_WIDTH-1:0]       select_asid,
+
+  // error injection into the keys allocated next
+  input  logic                        inject_tag,
+  input  logic                        inject_flip,
+  output logic                        inject_used,
 
   // DATA stage
   input  logic [1:0]                  data_kind,
@@ -69,7 +76,8 @@ module gifu_pmt
   output logic [1:0]                  event_parity_error,
   output logic                        event_walk,
   output logic                        event_fill,
-  output logic                        event_fill_error
+  output logic                        event_fill_error,
+  output logic [PMT_WIDTH:0]          event_tag_error
 );
 
   // ==========================================================================
@@ -88,6 +96,9 @@ module gifu_pmt
   logic [PMT_ENTRIES-1:0] state_wait;
   logic [PMT_ENTRIES-1:0] state_sent;
   logic [PMT_ENTRIES-1:0] state_filled;
+  logic [PMT_ENTRIES-1:0] poisoned_now;
+  logic [PMT_ENTRIES-1:0] entry_disabled;
+  logic [PMT_ENTRIES-1:0] state_open;
 
   always_comb begin
     for (int entry = 0; entry < PMT_ENTRIES; entry++) begin
@@ -99,27 +110,31 @@ module gifu_pmt
   end
 
   assign data_pass      = (data_kind == PASS_LOOKUP);
+  assign state_open     = state_free & ~entry_disabled;
   assign entry_pending  = state_wait | state_sent;
-  assign entry_free_any = |state_free;
+  assign entry_free_any = |state_open;
   assign entry_all_free = &state_free;
 
   // ==========================================================================
   // Fill and demap effect at dispatch
   // ==========================================================================
   logic fill_key_equal;
+  logic fill_poisoned;
   logic fill_accept;
 
   assign fill_key_equal = (entry_vpn[message_id] == message_vpn)
                         & (entry_asid[message_id] == message_asid);
-  assign fill_accept    = (message_kind == MSG_FILL)
-                        & state_sent[message_id]
-                        & fill_key_equal
-                        & (message_size != 2'd3);
-  assign fill_install   = fill_accept & ~entry_stale[message_id];
+  assign fill_accept    = ((message_kind == MSG_FILL)
+                           & state_sent[message_id]
+                           & fill_key_equal
+                           & (message_size != 2'd3))
+                        | fill_poisoned;
+  assign fill_install   = fill_accept & ~entry_stale[message_id] & ~fill_poisoned;
 
   logic [PMT_ENTRIES-1:0] fill_entry;
   logic [PMT_ENTRIES-1:0] fill_store;
   logic [PMT_ENTRIES-1:0] demap_match;
+  logic [PMT_ENTRIES-1:0] drop_entry;
 
   always_comb begin
     for (int entry = 0; entry < PMT_ENTRIES; entry++) begin
@@ -131,12 +146,12 @@ module gifu_pmt
 
   // The slots drop their wait bit one cycle after the fill. A bit set in
   // between is still cleared, and none is set later because the entry is no
-  // longer WAIT or SENT.
+  // longer WAIT or SENT. A dropped entry clears its bits the same way.
   always_ff @(posedge clk) begin
     if (reset) begin
       wait_clear <= '0;
     end else begin
-      wait_clear <= fill_entry;
+      wait_clear <= fill_entry | drop_entry;
     end
   end
 
@@ -165,11 +180,11 @@ module gifu_pmt
   logic [1:0][PMT_ENTRIES-1:0] filled_match;
   logic [1:0][PMT_ENTRIES-1:0] live_match;
 
-  // A stale entry, SENT or FILLED, gives no data and takes no merge
+  // A stale or poisoned entry, SENT or FILLED, gives no data and takes no merge
   always_comb begin
     for (int port = 0; port < 2; port++) begin
-      filled_match[port] = compare[port] & state_filled & ~entry_stale;
-      live_match[port]   = compare[port] & (state_wait | state_sent) & ~entry_stale;
+      filled_match[port] = compare[port] & state_filled & ~entry_stale & ~poisoned_now;
+      live_match[port]   = compare[port] & (state_wait | state_sent) & ~entry_stale & ~poisoned_now;
     end
   end
 
@@ -220,7 +235,7 @@ module gifu_pmt
     .WIDTH       (PMT_ENTRIES),
     .INDEX_WIDTH (PMT_WIDTH)
   ) u_free_encoder (
-    .bits  (state_free),
+    .bits  (state_open),
     .any   (free_any),
     .many  (free_many_unused),
     .index (free_index),
@@ -231,7 +246,7 @@ module gifu_pmt
     .WIDTH       (PMT_ENTRIES),
     .INDEX_WIDTH (PMT_WIDTH)
   ) u_second_encoder (
-    .bits  (state_free & ~free_first),
+    .bits  (state_open & ~free_first),
     .any   (second_any),
     .many  (second_many_unused),
     .index (second_index),
@@ -390,27 +405,31 @@ module gifu_pmt
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      for (int entry = 0; entry < PMT_ENTRIES; entry++) begin
-        entry_state[entry] <= PMT_FREE;
-      end
-      entry_stale <= '0;
-    end else begin
-      for (int entry = 0; entry < PMT_ENTRIES; entry++) begin
-        if (allocate_mask0[entry] | allocate_mask1[entry]) begin
-          entry_state[entry] <= PMT_WAIT;
-          entry_stale[entry] <= 1'b0;
-        end else if (walk_mask[entry]) begin
-          entry_state[entry] <= PMT_SENT;
-        end else if (fill_entry[entry]) begin
-          entry_state[entry] <= entry_stale[entry] ? PMT_FREE : PMT_FILLED;
-          entry_stale[entry] <= 1'b0;
-        end else if (done_mask[entry] & state_filled[entry]) begin
+  // The ras revision keeps a parity bit over state, stale and poisoned, so
+  // its state update is built next to the checks further down.
+  if (!RAS) begin : g_state
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        for (int entry = 0; entry < PMT_ENTRIES; entry++) begin
           entry_state[entry] <= PMT_FREE;
-          entry_stale[entry] <= 1'b0;
-        end else if (demap_match[entry] & (state_sent[entry] | state_filled[entry])) begin
-          entry_stale[entry] <= 1'b1;
+        end
+        entry_stale <= '0;
+      end else begin
+        for (int entry = 0; entry < PMT_ENTRIES; entry++) begin
+          if (allocate_mask0[entry] | allocate_mask1[entry]) begin
+            entry_state[entry] <= PMT_WAIT;
+            entry_stale[entry] <= 1'b0;
+          end else if (walk_mask[entry]) begin
+            entry_state[entry] <= PMT_SENT;
+          end else if (fill_entry[entry]) begin
+            entry_state[entry] <= entry_stale[entry] ? PMT_FREE : PMT_FILLED;
+            entry_stale[entry] <= 1'b0;
+          end else if (done_mask[entry] & state_filled[entry]) begin
+            entry_state[entry] <= PMT_FREE;
+            entry_stale[entry] <= 1'b0;
+          end else if (demap_match[entry] & (state_sent[entry] | state_filled[entry])) begin
+            entry_stale[entry] <= 1'b1;
+          end
         end
       end
     end
@@ -418,6 +437,8 @@ module gifu_pmt
 
   // Keys: the free entries are written every cycle with the key they would take,
   // so only the state update waits for the late allocate decision.
+  logic [1:0][VPN_WIDTH-1:0] write_vpn;
+
   for (genvar entry = 0; entry < PMT_ENTRIES; entry++) begin : g_entry
     logic                  key_clk;
     logic                  data_clk;
@@ -439,9 +460,9 @@ module gifu_pmt
 
     always_ff @(posedge key_clk) begin
       if (free_first[entry] & allocate[0]) begin
-        vpn <= data_vpn[0];
+        vpn <= write_vpn[0];
       end else begin
-        vpn <= data_vpn[1];
+        vpn <= write_vpn[1];
       end
       asid <= data_asid;
     end
@@ -476,20 +497,22 @@ module gifu_pmt
   logic [PMT_WIDTH-1:0] queue_head;
   logic [PMT_WIDTH-1:0] queue_write_low;
   logic [PMT_WIDTH-1:0] queue_write_next;
+  logic                 head_drop;
 
   assign queue_empty      = (queue_write == queue_read);
   assign queue_head       = queue_id[queue_read[PMT_WIDTH-1:0]];
   assign queue_write_low  = queue_write[PMT_WIDTH-1:0];
   assign queue_write_next = queue_write_low + 1'b1;
 
-  assign walk_send = ~queue_empty & walk_credit_available;
+  assign walk_send = ~queue_empty & walk_credit_available & ~head_drop;
   assign walk_id   = queue_head;
   assign walk_vpn  = entry_vpn[queue_head];
   assign walk_asid = entry_asid[queue_head];
 
   always_comb begin
     for (int entry = 0; entry < PMT_ENTRIES; entry++) begin
-      walk_mask[entry] = walk_send & (queue_head == PMT_WIDTH'(entry));
+      walk_mask[entry]  = walk_send & (queue_head == PMT_WIDTH'(entry));
+      drop_entry[entry] = head_drop & (queue_head == PMT_WIDTH'(entry));
     end
   end
 
@@ -500,7 +523,7 @@ module gifu_pmt
     end else begin
       queue_write <= queue_write + (PMT_WIDTH+1)'(allocate_mask0 != '0)
                                  + (PMT_WIDTH+1)'(allocate_mask1 != '0);
-      if (walk_send) begin
+      if (walk_send | head_drop) begin
         queue_read <= queue_read + 1'b1;
       end
     end
@@ -515,6 +538,133 @@ module gifu_pmt
     end else if (advance & allocate[1]) begin
       queue_id[queue_write_low] <= allocate_index1;
     end
+  end
+
+  // ==========================================================================
+  // Parity checks
+  // ==========================================================================
+  if (RAS) begin : g_ras
+    logic [PMT_ENTRIES-1:0] tag_parity;
+    logic [PMT_ENTRIES-1:0] state_parity;
+    logic [PMT_ENTRIES-1:0] poisoned;
+    logic [PMT_ENTRIES-1:0] disabled;
+    logic [PMT_ENTRIES-1:0] bad;
+    logic [1:0]             key_parity;
+    logic                   write_flip;
+    logic [1:0]             state_next [PMT_ENTRIES];
+    logic [PMT_ENTRIES-1:0] stale_next;
+    logic [PMT_ENTRIES-1:0] poisoned_next;
+    logic [PMT_ENTRIES-1:0] poisoned_new;
+    logic [PMT_WIDTH:0]     poisoned_count;
+
+    // Both checks come from flops alone, early in the cycle
+    always_comb begin
+      for (int entry = 0; entry < PMT_ENTRIES; entry++) begin
+        logic tag_wrong;
+        logic state_wrong;
+        tag_wrong   = ^{entry_vpn[entry], entry_asid[entry], tag_parity[entry]};
+        state_wrong = ^{entry_state[entry], entry_stale[entry], poisoned[entry],
+                        state_parity[entry]};
+        bad[entry]  = ~state_free[entry] & (tag_wrong | state_wrong);
+      end
+    end
+
+    assign poisoned_now   = poisoned | bad;
+    assign entry_disabled = disabled;
+    assign fill_poisoned  = (message_kind == MSG_FILL) & state_sent[message_id]
+                          & poisoned_now[message_id];
+
+    // A poisoned entry at the queue head leaves without a walk or a credit,
+    // and wait_clear drops its wait bits as after a fill. Its merges were all
+    // decided before the drop, so their bits are set by the cycle after it
+    // and cleared there, or, when a stall delays the update, refused because
+    // the entry is no longer pending. It stays FREE and disabled after.
+    assign head_drop = ~queue_empty & poisoned_now[queue_head];
+
+    // Injection corrupts each key written while armed; an allocation uses it up
+    assign write_flip  = inject_tag & inject_flip;
+    assign inject_used = advance & (allocate[0] | allocate[1]) & inject_tag;
+
+    for (genvar port = 0; port < 2; port++) begin : g_write
+      assign write_vpn[port]  = {data_vpn[port][VPN_WIDTH-1:1], data_vpn[port][0] ^ write_flip};
+      assign key_parity[port] = (^{data_vpn[port], data_asid}) ^ (inject_tag & ~inject_flip);
+    end
+
+    always_ff @(posedge clk) begin
+      for (int entry = 0; entry < PMT_ENTRIES; entry++) begin
+        if (advance & key_write[entry]) begin
+          tag_parity[entry] <= (free_first[entry] & allocate[0]) ? key_parity[0] : key_parity[1];
+        end
+      end
+    end
+
+    // Entry state, with poisoned entries freed by their fill or their drop
+    always_comb begin
+      for (int entry = 0; entry < PMT_ENTRIES; entry++) begin
+        state_next[entry] = entry_state[entry];
+        stale_next[entry] = entry_stale[entry];
+        if (allocate_mask0[entry] | allocate_mask1[entry]) begin
+          state_next[entry] = PMT_WAIT;
+          stale_next[entry] = 1'b0;
+        end else if (walk_mask[entry]) begin
+          state_next[entry] = PMT_SENT;
+        end else if (fill_entry[entry]) begin
+          state_next[entry] = (entry_stale[entry] | poisoned_now[entry]) ? PMT_FREE : PMT_FILLED;
+          stale_next[entry] = 1'b0;
+        end else if ((done_mask[entry] & state_filled[entry]) | drop_entry[entry]) begin
+          state_next[entry] = PMT_FREE;
+          stale_next[entry] = 1'b0;
+        end else if (demap_match[entry] & (state_sent[entry] | state_filled[entry])) begin
+          stale_next[entry] = 1'b1;
+        end
+        poisoned_next[entry] = (state_next[entry] != PMT_FREE) & poisoned_now[entry];
+      end
+    end
+
+    // The state parity is rewritten every cycle from the next state. An upset
+    // is poisoned in the cycle it is seen, so the rewrite never hides one.
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        for (int entry = 0; entry < PMT_ENTRIES; entry++) begin
+          entry_state[entry] <= PMT_FREE;
+        end
+        entry_stale  <= '0;
+        poisoned     <= '0;
+        state_parity <= '0;
+        disabled     <= '0;
+      end else begin
+        for (int entry = 0; entry < PMT_ENTRIES; entry++) begin
+          entry_state[entry]  <= state_next[entry];
+          state_parity[entry] <= ^{state_next[entry], stale_next[entry], poisoned_next[entry]};
+        end
+        entry_stale <= stale_next;
+        poisoned    <= poisoned_next;
+        disabled    <= disabled | bad;
+      end
+    end
+
+    // An entry counts once, in the cycle it is first seen bad
+    assign poisoned_new = bad & ~poisoned;
+
+    always_comb begin
+      poisoned_count = '0;
+      for (int entry = 0; entry < PMT_ENTRIES; entry++) begin
+        poisoned_count = poisoned_count + (PMT_WIDTH+1)'(poisoned_new[entry]);
+      end
+    end
+
+    assign event_tag_error = poisoned_count;
+  end else begin : g_base
+    logic inject_unused;
+
+    assign inject_unused   = inject_tag | inject_flip;
+    assign poisoned_now    = '0;
+    assign entry_disabled  = '0;
+    assign fill_poisoned   = 1'b0;
+    assign head_drop       = 1'b0;
+    assign write_vpn       = data_vpn;
+    assign inject_used     = 1'b0;
+    assign event_tag_error = '0;
   end
 
   // ==========================================================================

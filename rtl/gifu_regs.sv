@@ -2,7 +2,11 @@
 // gifu_regs.sv  Core-clock control registers and event counters
 // ----------------------------------------------------------------------------
 
-module gifu_regs (
+module gifu_regs #(
+  parameter bit RAS             = 1'b0,
+  parameter int TLB_COUNT_WIDTH = 6,
+  parameter int PMT_COUNT_WIDTH = 5
+) (
   input  logic        clk,
   input  logic        reset,
   input  logic        scan_en,
@@ -18,6 +22,11 @@ module gifu_regs (
   output logic        cfg_bypass,
   output logic        cfg_inject_parity,
   input  logic        inject_used,
+  output logic        cfg_inject_tag,
+  output logic        cfg_inject_pmt,
+  output logic        cfg_inject_flip,
+  input  logic        inject_tag_used,
+  input  logic        inject_pmt_used,
 
   output logic        demap_valid,
   output logic [1:0]  demap_kind,
@@ -42,7 +51,11 @@ module gifu_regs (
   input  logic [1:0]  ev_parity_error,
   input  logic        ev_fill_error,
   input  logic        ev_replay,
-  input  logic        ev_transfer
+  input  logic        ev_transfer,
+
+  input  logic [TLB_COUNT_WIDTH-1:0] ev_tlb_tag_error,
+  input  logic [PMT_COUNT_WIDTH-1:0] ev_pmt_tag_error,
+  output logic                       tag_error
 );
 
   // ------------------------------------------------------------------------
@@ -55,6 +68,8 @@ module gifu_regs (
   localparam logic [4:0] ADDRESS_ERR_INJECT = 5'd4;
   localparam logic [4:0] ADDRESS_COUNTER    = 5'd16;
   localparam int         COUNTERS           = 13;
+  localparam int         PARITY_ERRORS      = 9;
+  localparam int         AMOUNT_WIDTH       = 8;
 
   logic write_ctrl;
   logic write_demap_vpn;
@@ -94,6 +109,36 @@ module gifu_regs (
     end else if (inject_used) begin
       cfg_inject_parity <= 1'b0;
     end
+  end
+
+  // Tag injection and its error kind, built in the ras revision only. The
+  // kind bit stays set when an injection is used.
+  if (RAS) begin : g_inject
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        cfg_inject_tag  <= 1'b0;
+        cfg_inject_pmt  <= 1'b0;
+        cfg_inject_flip <= 1'b0;
+      end else if (write_err_inject) begin
+        cfg_inject_tag  <= reg_write_data[1];
+        cfg_inject_pmt  <= reg_write_data[2];
+        cfg_inject_flip <= reg_write_data[3];
+      end else begin
+        if (inject_tag_used) begin
+          cfg_inject_tag <= 1'b0;
+        end
+        if (inject_pmt_used) begin
+          cfg_inject_pmt <= 1'b0;
+        end
+      end
+    end
+  end else begin : g_no_inject
+    logic inject_unused;
+
+    assign inject_unused   = inject_tag_used | inject_pmt_used;
+    assign cfg_inject_tag  = 1'b0;
+    assign cfg_inject_pmt  = 1'b0;
+    assign cfg_inject_flip = 1'b0;
   end
 
   // ------------------------------------------------------------------------
@@ -197,17 +242,46 @@ module gifu_regs (
     end
   end
 
+  // Tag parity errors can number many in one cycle, and all are counted
+  logic [AMOUNT_WIDTH-1:0] tag_error_amount;
+
+  if (RAS) begin : g_tag_error
+    logic [TLB_COUNT_WIDTH-1:0] tlb_tag_error_q;
+    logic [PMT_COUNT_WIDTH-1:0] pmt_tag_error_q;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        tlb_tag_error_q <= '0;
+        pmt_tag_error_q <= '0;
+      end else begin
+        tlb_tag_error_q <= ev_tlb_tag_error;
+        pmt_tag_error_q <= ev_pmt_tag_error;
+      end
+    end
+
+    assign tag_error_amount = AMOUNT_WIDTH'(tlb_tag_error_q) + AMOUNT_WIDTH'(pmt_tag_error_q);
+    assign tag_error        = (tlb_tag_error_q != '0) | (pmt_tag_error_q != '0);
+  end else begin : g_no_tag_error
+    logic tag_error_unused;
+
+    assign tag_error_unused = (|ev_tlb_tag_error) | (|ev_pmt_tag_error);
+    assign tag_error_amount = '0;
+    assign tag_error        = 1'b0;
+  end
+
   for (genvar n = 0; n < COUNTERS; n++) begin : g_counter
-    logic        counter_clear;
-    logic        counter_clk;
-    logic [31:0] count;
+    logic                    counter_clear;
+    logic                    counter_clk;
+    logic [AMOUNT_WIDTH-1:0] counter_extra;
+    logic [31:0]             count;
 
     assign counter_clear        = reg_access & reg_write & (reg_address == ADDRESS_COUNTER + 5'(n));
     assign counter_increment[n] = {1'b0, event_flags_q[n][0]} + {1'b0, event_flags_q[n][1]};
+    assign counter_extra        = (n == PARITY_ERRORS) ? tag_error_amount : '0;
 
     gifu_clock_gate u_counter_clock_gate (
       .clk         (clk),
-      .enable      ((|event_flags_q[n]) | counter_clear | reset),
+      .enable      ((|event_flags_q[n]) | (|counter_extra) | counter_clear | reset),
       .test_enable (scan_en),
       .gated_clk   (counter_clk)
     );
@@ -217,7 +291,7 @@ module gifu_regs (
       if (reset || counter_clear) begin
         count <= 32'd0;
       end else begin
-        count <= count + 32'(counter_increment[n]);
+        count <= count + 32'(counter_increment[n]) + 32'(counter_extra);
       end
     end
 
@@ -250,6 +324,9 @@ module gifu_regs (
       end
       ADDRESS_ERR_INJECT: begin
         reg_read_data[0] = cfg_inject_parity;
+        reg_read_data[1] = cfg_inject_tag;
+        reg_read_data[2] = cfg_inject_pmt;
+        reg_read_data[3] = cfg_inject_flip;
       end
       default: begin
         for (int n = 0; n < COUNTERS; n++) begin

@@ -2,10 +2,16 @@
 // gifu_tlb.sv  Shader-core L1 TLB and lane address coalescer
 // ----------------------------------------------------------------------------
 
+// Revision: 0 builds base, 1 builds ras (tag parity)
+`ifndef GIFU_RAS
+`define GIFU_RAS 0
+`endif
+
 module gifu_tlb
   import gifu_pkg::*;
 #(
-  parameter int TLB_ENTRIES = 48
+  parameter int TLB_ENTRIES = 48,
+  parameter bit RAS         = `GIFU_RAS
 ) (
   input  logic                      core_clk,
   input  logic                      core_rst_n,
@@ -58,7 +64,9 @@ module gifu_tlb
   output logic [16:0]               scan_out
 );
 
-  localparam int CENTRE_COPIES = 7;
+  localparam int CENTRE_COPIES   = 7;
+  localparam int TLB_COUNT_WIDTH = $clog2(TLB_ENTRIES + 1);
+  localparam int PMT_COUNT_WIDTH = PMT_WIDTH + 1;
 
   // ==========================================================================
   // Control, resets and stall
@@ -73,6 +81,12 @@ module gifu_tlb
   logic cfg_bypass;
   logic cfg_inject_parity;
   logic inject_used;
+  logic cfg_inject_tag;
+  logic cfg_inject_pmt;
+  logic cfg_inject_flip;
+  logic inject_tag_used;
+  logic inject_pmt_used;
+  logic tag_error;
 
   logic                  reentry_valid;
   logic [SLOT_WIDTH-1:0] reentry_slot;
@@ -135,7 +149,8 @@ module gifu_tlb
   logic       event_replay;
 
   gifu_ctrl #(
-    .CENTRE_COPIES (CENTRE_COPIES)
+    .CENTRE_COPIES (CENTRE_COPIES),
+    .RAS           (RAS)
   ) u_ctrl (
     .core_clk            (core_clk),
     .core_rst_n          (core_rst_n),
@@ -199,6 +214,7 @@ module gifu_tlb
     .demap_complete      (demap_complete),
     .demap_done          (demap_done),
     .event_replay        (event_replay),
+    .tag_error           (tag_error),
     .ras_error           (ras_error)
   );
 
@@ -390,9 +406,12 @@ module gifu_tlb
   logic [1:0][VPN_WIDTH-1:0] data_vpn;
   logic [ASID_WIDTH-1:0]     data_asid;
   logic [1:0]                event_multi_hit;
+  logic [TLB_COUNT_WIDTH-1:0] event_tlb_tag_error;
 
   gifu_utlb #(
-    .TLB_ENTRIES (TLB_ENTRIES)
+    .TLB_ENTRIES (TLB_ENTRIES),
+    .RAS         (RAS),
+    .COUNT_WIDTH (TLB_COUNT_WIDTH)
   ) u_utlb (
     .clk               (core_clk),
     .reset             (core_reset),
@@ -410,6 +429,9 @@ module gifu_tlb
     .pick_install      (pair_install),
     .inject_parity     (cfg_inject_parity),
     .inject_used       (inject_used),
+    .inject_tag        (cfg_inject_tag),
+    .inject_flip       (cfg_inject_flip),
+    .inject_tag_used   (inject_tag_used),
     .select_vpn        (select_vpn),
     .select_asid       (select_asid),
     .data_lookup       (data_lookup),
@@ -420,7 +442,8 @@ module gifu_tlb
     .data_fault        (data_fault),
     .data_vpn          (data_vpn),
     .data_asid         (data_asid),
-    .event_multi_hit   (event_multi_hit)
+    .event_multi_hit   (event_multi_hit),
+    .event_tag_error   (event_tlb_tag_error)
   );
 
   // ==========================================================================
@@ -442,8 +465,11 @@ module gifu_tlb
   logic                   event_walk;
   logic                   event_fill;
   logic                   event_fill_error;
+  logic [PMT_WIDTH:0]     event_pmt_tag_error;
 
-  gifu_pmt u_pmt (
+  gifu_pmt #(
+    .RAS (RAS)
+  ) u_pmt (
     .clk                   (core_clk),
     .reset                 (core_reset),
     .scan_en               (scan_en),
@@ -459,6 +485,9 @@ module gifu_tlb
     .message_fault         (message_fault),
     .fill_install          (fill_install),
     .wait_clear            (wait_clear),
+    .inject_tag            (cfg_inject_pmt),
+    .inject_flip           (cfg_inject_flip),
+    .inject_used           (inject_pmt_used),
     .select_vpn            (select_vpn),
     .select_asid           (select_asid),
     .data_kind             (data_kind),
@@ -494,7 +523,8 @@ module gifu_tlb
     .event_parity_error    (event_parity_error),
     .event_walk            (event_walk),
     .event_fill            (event_fill),
-    .event_fill_error      (event_fill_error)
+    .event_fill_error      (event_fill_error),
+    .event_tag_error       (event_pmt_tag_error)
   );
 
   // ==========================================================================
@@ -643,7 +673,7 @@ module gifu_tlb
 
   gifu_apb #(
     .TLB_ENTRIES (TLB_ENTRIES),
-    .REVISION    (0)
+    .REVISION    (int'(RAS))
   ) u_apb (
     .clk               (apb_clk),
     .reset             (apb_reset),
@@ -684,7 +714,11 @@ module gifu_tlb
     .reg_error         (reg_error)
   );
 
-  gifu_regs u_regs (
+  gifu_regs #(
+    .RAS             (RAS),
+    .TLB_COUNT_WIDTH (TLB_COUNT_WIDTH),
+    .PMT_COUNT_WIDTH (PMT_COUNT_WIDTH)
+  ) u_regs (
     .clk               (core_clk),
     .reset             (core_reset),
     .scan_en           (scan_en),
@@ -698,6 +732,11 @@ module gifu_tlb
     .cfg_bypass        (cfg_bypass),
     .cfg_inject_parity (cfg_inject_parity),
     .inject_used       (inject_used),
+    .cfg_inject_tag    (cfg_inject_tag),
+    .cfg_inject_pmt    (cfg_inject_pmt),
+    .cfg_inject_flip   (cfg_inject_flip),
+    .inject_tag_used   (inject_tag_used),
+    .inject_pmt_used   (inject_pmt_used),
     .demap_valid       (demap_valid),
     .demap_kind        (demap_kind),
     .demap_vpn         (demap_vpn),
@@ -706,7 +745,7 @@ module gifu_tlb
     .demap_accept      (demap_accept),
     .demap_done        (demap_done),
     .status_idle       (status_idle),
-    .status_ras_error  (1'b0),
+    .status_ras_error  (RAS ? ras_error : 1'b0),
     .ev_request        (event_request),
     .ev_lookup         (event_lookup),
     .ev_hit            (event_hit),
@@ -719,7 +758,10 @@ module gifu_tlb
     .ev_parity_error   (event_parity_error),
     .ev_fill_error     (event_fill_error),
     .ev_replay         (event_replay),
-    .ev_transfer       (transfer)
+    .ev_transfer       (transfer),
+    .ev_tlb_tag_error  (event_tlb_tag_error),
+    .ev_pmt_tag_error  (event_pmt_tag_error),
+    .tag_error         (tag_error)
   );
 
   // ==========================================================================

@@ -5,7 +5,9 @@
 module gifu_utlb
   import gifu_pkg::*;
 #(
-  parameter int TLB_ENTRIES = 48
+  parameter int TLB_ENTRIES = 48,
+  parameter bit RAS         = 1'b0,
+  parameter int COUNT_WIDTH = $clog2(TLB_ENTRIES + 1)
 ) (
   input  logic                      clk,
   input  logic                      reset,
@@ -27,6 +29,9 @@ module gifu_utlb
   // error injection
   input  logic                      inject_parity,
   output logic                      inject_used,
+  input  logic                      inject_tag,
+  input  logic                      inject_flip,
+  output logic                      inject_tag_used,
 
   // SEL stage keys
   output logic [1:0][VPN_WIDTH-1:0] select_vpn,
@@ -43,7 +48,8 @@ module gifu_utlb
   output logic [ASID_WIDTH-1:0]     data_asid,
 
   // events
-  output logic [1:0]                event_multi_hit
+  output logic [1:0]                event_multi_hit,
+  output logic [COUNT_WIDTH-1:0]    event_tag_error
 );
 
   localparam int GROUPS      = (TLB_ENTRIES + 15) / 16;
@@ -57,6 +63,7 @@ module gifu_utlb
   logic [1:0]             tag_size [TLB_ENTRIES];
   logic [TLB_ENTRIES-1:0] tag_valid;
   logic [TLB_ENTRIES-1:0] tag_used;
+  logic [TLB_ENTRIES-1:0] tag_disabled;
 
   // ==========================================================================
   // Key registers (CAM stage inputs), one copy per group of 16 tags
@@ -188,9 +195,13 @@ module gifu_utlb
     .gated_clk   (match_clk)
   );
 
+  // Tag parity is the last term of each match, so a bad entry never hits
+  logic [TLB_ENTRIES-1:0] qualify0;
+  logic [TLB_ENTRIES-1:0] qualify1;
+
   always_ff @(posedge match_clk) begin
-    match0        <= cam_match0;
-    match1        <= cam_match1;
+    match0        <= cam_match0 & qualify0;
+    match1        <= cam_match1 & qualify1;
     match_vpn0    <= key_vpn0[0];
     match_vpn1    <= key_vpn1[0];
     match_asid    <= key_asid[0];
@@ -234,6 +245,10 @@ module gifu_utlb
     .first (match_first1)
   );
 
+  // Entries found bad in this cycle, and those never to be used again
+  logic [TLB_ENTRIES-1:0] found_bad;
+  logic [TLB_ENTRIES-1:0] usable;
+
   // Victim: lowest entry not valid, else lowest valid entry not used
   logic                   free_any;
   logic [INDEX_WIDTH-1:0] free_index;
@@ -248,7 +263,7 @@ module gifu_utlb
     .WIDTH       (TLB_ENTRIES),
     .INDEX_WIDTH (INDEX_WIDTH)
   ) u_free_encoder (
-    .bits  (~tag_valid),
+    .bits  (~tag_valid & usable),
     .any   (free_any),
     .many  (free_many_unused),
     .index (free_index),
@@ -259,7 +274,7 @@ module gifu_utlb
     .WIDTH       (TLB_ENTRIES),
     .INDEX_WIDTH (INDEX_WIDTH)
   ) u_cold_encoder (
-    .bits  (tag_valid & ~tag_used),
+    .bits  (tag_valid & ~tag_used & usable),
     .any   (cold_any),
     .many  (cold_many_unused),
     .index (cold_index),
@@ -275,6 +290,7 @@ module gifu_utlb
   logic                   select_fill;
   logic                   select_demap;
   logic                   fill_rewrite;
+  logic                   fill_place;
   logic [TLB_ENTRIES-1:0] fill_target;
   logic [INDEX_WIDTH-1:0] fill_index;
   logic [TLB_ENTRIES-1:0] victim_first;
@@ -290,8 +306,11 @@ module gifu_utlb
   assign select_demap   = (match_kind == PASS_DEMAP);
 
   // A fill whose page is present once rewrites that entry; otherwise the victim
-  assign victim_first = free_any ? free_first : cold_first;
-  assign victim_index = free_any ? free_index : cold_index;
+  logic [TLB_ENTRIES-1:0] spare_first;
+  logic [INDEX_WIDTH-1:0] spare_index;
+
+  assign victim_first = free_any ? free_first : (cold_first | spare_first);
+  assign victim_index = free_any ? free_index : (cold_index | spare_index);
   assign fill_rewrite = match_any0 & ~match_many0;
   assign fill_target  = fill_rewrite ? match_first0 : victim_first;
   assign fill_index   = fill_rewrite ? match_index0 : victim_index;
@@ -300,6 +319,8 @@ module gifu_utlb
   // Tag writes on a fill, one clock gate per entry
   // --------------------------------------------------------------------------
   logic [TLB_ENTRIES-1:0] tag_write;
+
+  logic [VPN_WIDTH-1:0]   write_vpn;
 
   assign tag_write = (advance & select_fill) ? fill_target : '0;
 
@@ -317,7 +338,7 @@ module gifu_utlb
     );
 
     always_ff @(posedge tag_clk) begin
-      vpn  <= match_vpn0;
+      vpn  <= write_vpn;
       asid <= match_asid;
       size <= match_size;
     end
@@ -333,6 +354,7 @@ module gifu_utlb
   logic [TLB_ENTRIES-1:0] select_invalidate;
   logic [TLB_ENTRIES-1:0] data_invalidate;
   logic [TLB_ENTRIES-1:0] valid_after_select;
+  logic [TLB_ENTRIES-1:0] valid_next;
   logic [TLB_ENTRIES-1:0] used_set;
   logic [TLB_ENTRIES-1:0] used_merged;
   logic                   used_all;
@@ -348,7 +370,8 @@ module gifu_utlb
     end
   end
 
-  assign valid_after_select = (tag_valid & ~select_invalidate) | tag_write;
+  assign valid_after_select = (tag_valid & ~select_invalidate & ~found_bad) | tag_write;
+  assign valid_next         = (valid_after_select & ~data_invalidate) | tag_write;
 
   // Used bits are set by hits and by the fill itself, so a new entry is not
   // the next victim before its waiting lanes have replayed.
@@ -366,7 +389,7 @@ module gifu_utlb
   end
 
   assign used_merged = tag_used | used_set;
-  assign used_all    = &(used_merged | ~valid_after_select);
+  assign used_all    = &(used_merged | ~valid_after_select | tag_disabled);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -374,7 +397,7 @@ module gifu_utlb
       tag_used  <= '0;
     end else begin
       if (advance) begin
-        tag_valid <= (valid_after_select & ~data_invalidate) | tag_write;
+        tag_valid <= valid_next;
         tag_used  <= used_all ? used_set : used_merged;
       end
     end
@@ -430,7 +453,7 @@ module gifu_utlb
   logic [20:0] read_word1 [2];
   logic        parity_flip;
 
-  assign memory_write = advance & select_fill;
+  assign memory_write = advance & select_fill & fill_place;
   assign parity_flip  = inject_parity;
   assign inject_used  = memory_write & inject_parity;
 
@@ -513,19 +536,144 @@ module gifu_utlb
   end
 
   // ==========================================================================
+  // Tag parity
+  // ==========================================================================
+  if (RAS) begin : g_ras
+    logic [TLB_ENTRIES-1:0] tag_parity;
+    logic [TLB_ENTRIES-1:0] tag_good;
+    logic                   key_check [GROUPS];
+    logic                   check0;
+    logic                   check1;
+    logic [TLB_ENTRIES-1:0] flaw0;
+    logic [TLB_ENTRIES-1:0] flaw1;
+    logic [TLB_ENTRIES-1:0] error0;
+    logic [TLB_ENTRIES-1:0] error1;
+    logic                   spare_any;
+    logic [TLB_ENTRIES-1:0] spare_found;
+    logic [INDEX_WIDTH-1:0] spare_found_index;
+    logic                   spare_many_unused;
+    logic                   write_flip;
+    logic                   write_parity;
+    logic [COUNT_WIDTH-1:0] bad_count;
+
+    // Demaps match without parity, so they also remove a corrupted entry
+    always_ff @(posedge key_clk) begin
+      for (int group = 0; group < GROUPS; group++) begin
+        key_check[group] <= ~pick_demap;
+      end
+    end
+
+    // Parity of the stored bits alone, settled before the keys fan out
+    always_comb begin
+      for (int entry = 0; entry < TLB_ENTRIES; entry++) begin
+        tag_good[entry] = ~^{tag_vpn[entry], tag_asid[entry], tag_size[entry], tag_valid[entry],
+                             tag_parity[entry]};
+        qualify0[entry] = (tag_good[entry] & ~tag_disabled[entry]) | ~key_check[entry / 16];
+        qualify1[entry] = tag_good[entry] & ~tag_disabled[entry];
+      end
+    end
+
+    // Lookups and installing fills report bad entries, demaps do not
+    assign check0 = ((key_kind == PASS_LOOKUP) & key_lookup[0])
+                  | ((key_kind == PASS_FILL) & key_install);
+    assign check1 = (key_kind == PASS_LOOKUP) & key_lookup[1];
+    assign flaw0  = check0 ? (~tag_good & ~tag_disabled) : '0;
+    assign flaw1  = check1 ? (~tag_good & ~tag_disabled) : '0;
+
+    always_ff @(posedge match_clk) begin
+      error0 <= cam_match0 & flaw0;
+      error1 <= cam_match1 & flaw1;
+    end
+
+    // An entry dropped by the pass ahead is not found a second time
+    assign found_bad = ((match_kind != PASS_NONE) ? (error0 | error1) : '0)
+                     & tag_valid & ~tag_disabled;
+    assign usable    = ~tag_disabled & ~found_bad;
+
+    // Last victim choice, when every usable entry is valid and used
+    gifu_find_first #(
+      .WIDTH       (TLB_ENTRIES),
+      .INDEX_WIDTH (INDEX_WIDTH)
+    ) u_spare_encoder (
+      .bits  (tag_valid & usable),
+      .any   (spare_any),
+      .many  (spare_many_unused),
+      .index (spare_found_index),
+      .first (spare_found)
+    );
+
+    assign spare_first = cold_any ? '0 : spare_found;
+    assign spare_index = cold_any ? '0 : spare_found_index;
+    assign fill_place  = fill_rewrite | free_any | cold_any | spare_any;
+
+    // Injection inverts the parity bit, or VPN bit 0 under the true tag's parity
+    assign write_flip      = inject_tag & inject_flip;
+    assign write_vpn       = {match_vpn0[VPN_WIDTH-1:1], match_vpn0[0] ^ write_flip};
+    assign write_parity    = (^{match_vpn0, match_asid, match_size, 1'b1})
+                           ^ (inject_tag & ~inject_flip);
+    assign inject_tag_used = memory_write & inject_tag;
+
+    // Each invalidation inverts the parity bit with VALID, so an error stays
+    always_ff @(posedge clk) begin
+      for (int entry = 0; entry < TLB_ENTRIES; entry++) begin
+        if (tag_write[entry]) begin
+          tag_parity[entry] <= write_parity;
+        end else if (advance & tag_valid[entry] & ~valid_next[entry]) begin
+          tag_parity[entry] <= ~tag_parity[entry];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        tag_disabled <= '0;
+      end else if (advance) begin
+        tag_disabled <= tag_disabled | found_bad;
+      end
+    end
+
+    always_comb begin
+      bad_count = '0;
+      for (int entry = 0; entry < TLB_ENTRIES; entry++) begin
+        bad_count = bad_count + COUNT_WIDTH'(found_bad[entry]);
+      end
+    end
+
+    assign event_tag_error = advance ? bad_count : '0;
+
+    always_ff @(posedge clk) begin
+      if (!reset && advance && select_fill) begin
+        assert (fill_place || (usable == '0));
+      end
+    end
+  end else begin : g_base
+    logic inject_unused;
+
+    assign inject_unused   = inject_tag | inject_flip;
+    assign tag_disabled    = '0;
+    assign qualify0        = '1;
+    assign qualify1        = '1;
+    assign found_bad       = '0;
+    assign usable          = '1;
+    assign spare_first     = '0;
+    assign spare_index     = '0;
+    assign fill_place      = 1'b1;
+    assign write_vpn       = match_vpn0;
+    assign inject_tag_used = 1'b0;
+    assign event_tag_error = '0;
+
+    // Clearing the used bits leaves a valid entry that is not used, so a
+    // victim is always found.
+    always_ff @(posedge clk) begin
+      if (!reset && memory_write) begin
+        assert (fill_rewrite || free_any || cold_any);
+      end
+    end
+  end
+
+  // ==========================================================================
   // Events
   // ==========================================================================
   assign event_multi_hit = advance ? {select_multi1, select_multi0} : 2'b00;
-
-  // ==========================================================================
-  // Checks
-  // ==========================================================================
-  // Clearing the used bits leaves a valid entry that is not used, so a victim
-  // is always found.
-  always_ff @(posedge clk) begin
-    if (!reset && memory_write) begin
-      assert (fill_rewrite || free_any || cold_any);
-    end
-  end
 
 endmodule
