@@ -17,8 +17,11 @@ RTL_FILES   := $(shell $(PYTHON) -c "import json;print(' '.join(json.load(open('
 
 # ---------------------------------------------------------------- revisions
 # One RTL tree builds both revisions; the top parameter RAS selects ras.
+# Its default comes from the define GIFU_RAS, which the simulators are given.
+RTL_DEFINES :=
 ifeq ($(REVISION),ras)
 SYNTH_PARAMETERS := RAS=1
+RTL_DEFINES      := +define+GIFU_RAS=1
 else ifneq ($(REVISION),base)
 $(error REVISION is base or ras, not $(REVISION))
 endif
@@ -35,7 +38,7 @@ include checks/mutant91/mutant91.mk
 # ---------------------------------------------------------------- lint
 .PHONY: lint
 lint:
-	verilator --lint-only -Wall --top-module gifu_tlb checks/lint_waivers.vlt \
+	verilator --lint-only -Wall $(RTL_DEFINES) --top-module gifu_tlb checks/lint_waivers.vlt \
 	  $(RTL_FILES) tb/macros/*.sv tb/cells/*.sv
 
 # ---------------------------------------------------------------- sign-off

@@ -30,7 +30,7 @@ BENCH_SOURCES := $(RTL_FILES) $(wildcard tb/macros/*.sv tb/cells/*.sv) $(BENCH_T
 
 $(BENCH_BIN): $(BENCH_F) $(BENCH_SOURCES)
 	mkdir -p $(BENCH_OBJ)
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style $(RTL_DEFINES) \
 	  --timescale 1ns/1ps -j $(BENCH_JOBS) --top-module gifu_tlb_tb \
 	  $(BENCH_SOURCES) -Mdir $(BENCH_OBJ) -o Vgifu_tlb_tb
 
@@ -52,7 +52,7 @@ $(BENCH_DIR)/%.log: $(BENCH_BIN)
 
 bench: $(BENCH_BIN)
 	@rm -f $(BENCH_LOGS) $(addsuffix .result,$(BENCH_LOGS))
-	@$(MAKE) -f tb/bench.mk --no-print-directory $(BENCH_LOGS)
+	@$(MAKE) --no-print-directory $(BENCH_LOGS)
 	@! grep -l FAIL $(addsuffix .result,$(BENCH_LOGS))
 
 # ============================================================================
