@@ -1,0 +1,4 @@
+# ----------------------------------------------------------------------------
+# gifu_tlb_ras.toml  Ras revision: design description
+# ----------------------------------------------------------------------------
+design = "design_ras.json"
