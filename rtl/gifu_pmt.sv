@@ -654,6 +654,12 @@ module gifu_pmt
     end
 
     assign event_tag_error = poisoned_count;
+
+    always_ff @(posedge clk) begin
+      if (!reset) begin
+        assert (!head_drop || !state_free[queue_head]);
+      end
+    end
   end else begin : g_base
     logic inject_unused;
 
