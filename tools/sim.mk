@@ -29,7 +29,7 @@ $(SIM4_DIR)/files.f: design.json tb/bench.f
 # assertion. Its own "poppy:" notes may follow the bench's last line.
 $(SIM4_DIR)/%.log: $(SIM4_F)
 	@mkdir -p $(SIM4_DIR)
-	@$(POPPY) sim -f $(SIM4_F) --top gifu_tlb_tb --timescale 1ns/1ps \
+	@$(POPPY) sim -f $(SIM4_F) $(RTL_DEFINES) --top gifu_tlb_tb --timescale 1ns/1ps \
 	  --threads $(SIM4_THREADS) $(call sim4_args,$*) +period_ns=$(SIM4_PERIOD) > $@ 2>&1; \
 	status=$$?; \
 	if [ $$status -eq 0 ] && [ "$$(grep -v '^poppy:' $@ | tail -n 1)" = "BENCH PASS" ]; \
