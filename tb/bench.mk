@@ -52,7 +52,7 @@ $(BENCH_DIR)/%.log: $(BENCH_BIN)
 
 bench: $(BENCH_BIN)
 	@rm -f $(BENCH_LOGS) $(addsuffix .result,$(BENCH_LOGS))
-	@$(MAKE) -f tb/bench.mk --no-print-directory $(BENCH_LOGS)
+	@$(MAKE) -f tb/bench.mk --no-print-directory BENCH_DIR=$(BENCH_DIR) $(BENCH_LOGS)
 	@! grep -l FAIL $(addsuffix .result,$(BENCH_LOGS))
 
 # ============================================================================
