@@ -28,10 +28,19 @@ BENCH_LOGS   := $(addprefix $(BENCH_DIR)/,$(addsuffix .log,$(call run_file,$(BEN
 BENCH_TB      := $(shell sed -e 's/\#.*//' $(BENCH_F) 2>/dev/null)
 BENCH_SOURCES := $(RTL_FILES) $(wildcard tb/macros/*.sv tb/cells/*.sv) $(BENCH_TB)
 
-$(BENCH_BIN): $(BENCH_F) $(BENCH_SOURCES)
+# The revision's defines come from its design description, as sign-off
+# takes them, so that one bench source builds both revisions.
+DESIGN_JSON   ?= design.json
+BENCH_DEFINES := $(shell $(PYTHON) -c "import json, sys; d = json.load(open(sys.argv[1])); \
+                   print(' '.join('+define+' + (k if v is None else f'{k}={v}') \
+                   for part in (d.get('defines'), d['bench'].get('defines')) \
+                   for k, v in (part.items() if isinstance(part, dict) else ((x, None) for x in part or []))))" \
+                   $(DESIGN_JSON))
+
+$(BENCH_BIN): $(BENCH_F) $(BENCH_SOURCES) $(DESIGN_JSON)
 	mkdir -p $(BENCH_OBJ)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
-	  --timescale 1ns/1ps -j $(BENCH_JOBS) --top-module gifu_tlb_tb \
+	  --timescale 1ns/1ps -j $(BENCH_JOBS) --top-module gifu_tlb_tb $(BENCH_DEFINES) \
 	  $(BENCH_SOURCES) -Mdir $(BENCH_OBJ) -o Vgifu_tlb_tb
 
 .PHONY: bench-build bench bench-clean refcheck refselftest
