@@ -43,7 +43,12 @@ package gifu_tb_agents_pkg;
     longint      first_accept_after_rise = -1;
     bit          accept_forbidden = 1'b0;
     longint      accept_forbidden_from = 0;
-    bit          check_ras        = 1'b0;
+
+    // ras_error: tied low in base; in ras raised only after a tag error
+    // injection and held until a core reset
+    bit          ras_revision     = 1'b0;
+    bit          tag_armed        = 1'b0;
+    logic        ras_level        = 1'b0;
 
     // xl_ hold check and output register timing
     bit          xl_held          = 1'b0;
@@ -85,11 +90,13 @@ package gifu_tb_agents_pkg;
           offering        = 1'b0;
           xl_held         = 1'b0;
           xl_pending      = 1'b0;
+          tag_armed       = 1'b0;
           note("RESET core low");
         end
         forever begin
           @(posedge vif.pin_core_rst_n);
           core_pin_low            = 1'b0;
+          ras_level               = 1'b0;
           first_ready_after_rise  = -1;
           first_accept_after_rise = -1;
           note("RESET core high");
@@ -115,14 +122,25 @@ package gifu_tb_agents_pkg;
             fail("mmu_walk_valid not low during core reset");
           if (vif.seen_mmu_resp_credit !== 1'b0)
             fail("mmu_resp_credit not low during core reset");
+          if (vif.seen_ras_error !== 1'b0)
+            fail("ras_error not low during core reset");
         end
         vif.req_valid <= 1'b0;
         offering       = 1'b0;
       end else begin
-        if (check_ras && vif.seen_ras_error !== 1'b0)
-          fail("ras_error is not low in the base revision");
-        if ($isunknown({vif.seen_req_ready, vif.seen_xl_valid, vif.seen_mmu_walk_valid, vif.seen_mmu_resp_credit}))
+        if ($isunknown({vif.seen_req_ready, vif.seen_xl_valid, vif.seen_mmu_walk_valid,
+                        vif.seen_mmu_resp_credit, vif.seen_ras_error}))
           fail("control output unknown after reset");
+        else if (vif.seen_ras_error !== ras_level) begin
+          note($sformatf("RAS level=%0d", vif.seen_ras_error));
+          if (!ras_revision)
+            fail("ras_error is not low in the base revision");
+          else if (vif.seen_ras_error !== 1'b1)
+            fail("ras_error fell without a core reset");
+          else if (!tag_armed)
+            fail("ras_error rose with no tag error injected since the core reset");
+          ras_level = vif.seen_ras_error;
+        end
 
         if (vif.seen_req_ready === 1'b1 && first_ready_after_rise < 0)
           first_ready_after_rise = now_cycle;
@@ -269,6 +287,7 @@ package gifu_tb_agents_pkg;
     // statistics since the last clear
     int         walks_seen        = 0;
     int         fills_sent        = 0;
+    walk_t      walk_log[$];
 
     function new(virtual gifu_tb_if vif, page_table table_ref, scoreboard board);
       this.vif       = vif;
@@ -279,6 +298,30 @@ package gifu_tb_agents_pkg;
     function void clear_statistics();
       walks_seen       = 0;
       fills_sent       = 0;
+      walk_log.delete();
+    endfunction
+
+    function int walks_with_id(logic [3:0] id);
+      int count = 0;
+      foreach (walk_log[i])
+        if (walk_log[i].id == id)
+          count++;
+      return count;
+    endfunction
+
+    function int walks_of(logic [7:0] asid, vpn_t vpn);
+      int count = 0;
+      foreach (walk_log[i])
+        if (walk_log[i].asid == asid && walk_log[i].vpn == vpn)
+          count++;
+      return count;
+    endfunction
+
+    function string walk_ids();
+      string text = "";
+      foreach (walk_log[i])
+        text = {text, (i == 0) ? "" : " ", $sformatf("%0d", walk_log[i].id)};
+      return (text == "") ? "none" : text;
     endfunction
 
     // ------------------------------------------------------------ controls
@@ -499,6 +542,7 @@ package gifu_tb_agents_pkg;
       walk.due      = now_cycle + random_latency();
       walk.demapped = demap_open_over(walk.asid, walk.vpn);
       walks.push_back(walk);
+      walk_log.push_back(walk);
     endfunction
 
     // credits come back in the order the messages were sent

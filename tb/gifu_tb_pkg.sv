@@ -52,6 +52,31 @@ package gifu_tb_pkg;
   localparam int CNT_TRANSFERS     = 12;
   localparam int COUNTERS          = 13;
 
+  function automatic string counter_name(int index);
+    case (index)
+      CNT_REQUESTS:      return "REQUESTS";
+      CNT_LOOKUPS:       return "LOOKUPS";
+      CNT_HITS:          return "HITS";
+      CNT_ALLOCATIONS:   return "ALLOCATIONS";
+      CNT_MERGES:        return "MERGES";
+      CNT_WALKS:         return "WALKS";
+      CNT_FILLS:         return "FILLS";
+      CNT_DEMAPS:        return "DEMAPS";
+      CNT_MULTI_HITS:    return "MULTI_HITS";
+      CNT_PARITY_ERRORS: return "PARITY_ERRORS";
+      CNT_FILL_ERRORS:   return "FILL_ERRORS";
+      CNT_REPLAYS:       return "REPLAYS";
+      CNT_TRANSFERS:     return "TRANSFERS";
+      default:           return $sformatf("counter %0d", index);
+    endcase
+  endfunction
+
+  // ERR_INJECT fields
+  localparam logic [31:0] INJECT_DATA_PARITY = 32'h1;
+  localparam logic [31:0] INJECT_TLB_TAG     = 32'h2;
+  localparam logic [31:0] INJECT_PMT_TAG     = 32'h4;
+  localparam logic [31:0] INJECT_TAG_FLIP    = 32'h8;
+
   localparam int HIT_LATENCY_LIMIT = 8;
   localparam int APB_WAIT_LIMIT    = 16;
 
@@ -178,6 +203,18 @@ package gifu_tb_pkg;
       note($sformatf("MAP asid=%02h vpn=%09h size=%0d ppn=%07h fault=%0d",
                      asid, entry.base, size, entry.ppn, fault));
       return entry;
+    endfunction
+
+    // The caller must demap the page and let the demap complete before any
+    // request reaches its address range again.
+    function void unmap(pt_entry entry);
+      by_key.delete(key(entry.asid, entry.size, entry.base));
+      foreach (all[i])
+        if (all[i] == entry) begin
+          all.delete(i);
+          break;
+        end
+      note($sformatf("UNMAP asid=%02h vpn=%09h size=%0d", entry.asid, entry.base, entry.size));
     endfunction
 
     // The caller must follow a remap with a demap that covers the page.

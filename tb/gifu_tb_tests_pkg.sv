@@ -280,7 +280,8 @@ package gifu_tb_tests_pkg;
       int value;
       counter_read(index, value);
       if (value != expected)
-        fail($sformatf("%s: counter %0d reads %0d, expected %0d", what, index, value, expected));
+        fail($sformatf("%s: %s reads %0d, expected %0d", what, counter_name(index), value,
+                       expected));
     endtask
 
     task counters_clear();
@@ -296,7 +297,7 @@ package gifu_tb_tests_pkg;
         fail($sformatf("ID reads %08h", id));
       tlb_entries     = (id[7:0] >= 8'd48 && id[7:0] <= 8'd64) ? int'(id[7:0]) : 64;
       revision        = int'(id[23:16]);
-      ports.check_ras = revision == 0;
+      ports.ras_revision = revision == 1;
     endtask
 
     // An APB demap counts as complete when a STATUS read returns DEMAP_BUSY
