@@ -67,7 +67,8 @@
       "+test=hazards",
       "+test=registers",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=ras"
     ]
   },
   "spec": "doc/plan.rst",

@@ -12,7 +12,7 @@ PYTHON       ?= python3
 
 # one entry per run, named as sign-off names them (plusargs, comma separated)
 BENCH_RUNS   := test=workload test=pick test=pmt test=demap test=reset test=hazards \
-                test=registers test=random,seed=1 test=random,seed=2
+                test=registers test=random,seed=1 test=random,seed=2 test=ras
 
 # log files are named without '=' and ',' (test=random,seed=1 gives
 # test-random_seed-1), since make reads '=' on its command line as a variable

@@ -1376,6 +1376,9 @@ package gifu_tb_tests_pkg;
       if (revision == 0) begin
         reg_write(REG_ERR_INJECT, 32'hFFFF_FFFE);
         reg_expect(REG_ERR_INJECT, 32'h0, 32'hFFFF_FFFF, "ERR_INJECT in the base revision");
+      end else begin
+        reg_write(REG_ERR_INJECT, 32'hFFFF_FFF0);
+        reg_expect(REG_ERR_INJECT, 32'h0, 32'hFFFF_FFFF, "ERR_INJECT bits above 3 in ras");
       end
       reg_read(REG_ID, id);
       reg_write(REG_ID, ~id);
@@ -1993,6 +1996,861 @@ package gifu_tb_tests_pkg;
     endtask
 
     // ==========================================================================
+    // Tag parity (ras), and what base shows of it
+    // ==========================================================================
+    int ras_space = 2;
+    int ras_next  = 0;
+
+    function vpn_t fresh_page();
+      return small_pages[ras_space][ras_next++].base;
+    endfunction
+
+    // a 4 KB page whose neighbour (VPN bit 0 inverted) is not mapped yet
+    function pt_entry add_even_page();
+      pt_entry entry = null;
+      while (entry == null) begin
+        vpn_t vpn = random_vpn() & ~vpn_t'(1);
+        if (!table_ref.overlaps(asids[ras_space], vpn | vpn_t'(1), SIZE_4K))
+          entry = table_ref.add(asids[ras_space], vpn, SIZE_4K, random_ppn(), 1'b0);
+      end
+      return entry;
+    endfunction
+
+    task inject(logic [31:0] bits);
+      if ((bits & (INJECT_TLB_TAG | INJECT_PMT_TAG)) != '0)
+        ports.tag_armed = 1'b1;
+      reg_write(REG_ERR_INJECT, bits);
+    endtask
+
+    // counters of one step; -1 leaves a counter unchecked
+    task counts_expect(string step, int expected[COUNTERS]);
+      foreach (expected[index])
+        if (expected[index] >= 0)
+          counter_expect(index, expected[index], step);
+    endtask
+
+    task status_expect(string step, bit ras_error);
+      logic [31:0] status;
+      reg_read(REG_STATUS, status);
+      if (status[2] !== ras_error)
+        fail($sformatf("%s: STATUS.RAS_ERROR reads %0d, expected %0d", step, status[2],
+                       ras_error));
+      if (vif.seen_ras_error !== status[2])
+        fail($sformatf("%s: ras_error is %b while STATUS.RAS_ERROR reads %0d", step,
+                       vif.seen_ras_error, status[2]));
+    endtask
+
+    task walk_ids_expect(string step, string expected);
+      if (mmu.walk_ids() != expected)
+        fail($sformatf("%s: walk ids %s, expected %s", step, mmu.walk_ids(), expected));
+    endtask
+
+    // Each case starts from a core reset: empty tables, no disabled entry,
+    // counters and RAS_ERROR clear.
+    task ras_restart(string step);
+      quiesce(step);
+      core_reset(6);
+      wait_ready(step);
+      mmu.clear_statistics();
+      mmu.hold_walks = 1'b0;
+      status_expect({step, ", after core reset"}, 1'b0);
+    endtask
+
+    // All four walk credits are back: four misses go out with none returned.
+    task credits_expect(string step);
+      mmu.hold_walks = 1'b1;
+      for (int i = 0; i < WALK_CREDITS; i++)
+        send_page(asids[ras_space], fresh_page());
+      wait_held(WALK_CREDITS, {step, ", walk credits"});
+      mmu.release_walks(1'b0);
+      quiesce(step);
+    endtask
+
+    // The fill of a page installs its tag with VPN bit 0 inverted, so only a
+    // lookup of the neighbour page matches it. The page's own replay misses
+    // and walks again, and no error is seen until that match.
+    task make_latent(pt_entry entry, string step);
+      inject(INJECT_TLB_TAG | INJECT_TAG_FLIP);
+      send_page(entry.asid, entry.base);
+      quiesce(step);
+    endtask
+
+    // ------------------------------------------------------------ base
+    task ras_base();
+      logic [7:0] asid = asids[ras_space];
+      vpn_t       page = fresh_page();
+
+      if (revision != 0)
+        fail($sformatf("ID.REVISION reads %0d in the base testbench path", revision));
+      inject(32'hE);
+      reg_expect(REG_ERR_INJECT, 32'h0, 32'hFFFF_FFFF, "base: ERR_INJECT bits 1 to 3");
+      inject(32'hF);
+      reg_expect(REG_ERR_INJECT, 32'h1, 32'hFFFF_FFFF, "base: ERR_INJECT bit 0 only");
+      reg_write(REG_ERR_INJECT, 32'h0);
+
+      // a written tag injection changes nothing
+      counters_clear();
+      inject(INJECT_TLB_TAG | INJECT_PMT_TAG | INJECT_TAG_FLIP);
+      send_page(asid, page);
+      send_page(asid, page);
+      quiesce("base: tag injection");
+      send_page(asid, page);
+      quiesce("base: tag injection");
+      counts_expect("base: tag injection", '{CNT_WALKS: 1, CNT_PARITY_ERRORS: 0,
+                                             CNT_FILL_ERRORS: 0, CNT_HITS: 3, default: -1});
+      status_expect("base", 1'b0);
+    endtask
+
+    // ------------------------------------------------------------ registers
+    task ras_registers();
+      logic [31:0] id;
+      reg_read(REG_ID, id);
+      if (id[23:16] != 8'd1)
+        fail($sformatf("ras: ID.REVISION reads %0d", id[23:16]));
+      reg_write(REG_ERR_INJECT, 32'hFFFF_FFF0);
+      reg_expect(REG_ERR_INJECT, 32'h0, 32'hFFFF_FFFF, "ras: ERR_INJECT bits above 3");
+      reg_write(REG_ERR_INJECT, 32'hFFFF_FFFF);
+      reg_expect(REG_ERR_INJECT, 32'hF, 32'hFFFF_FFFF, "ras: ERR_INJECT bits 0 to 3");
+      reg_write(REG_ERR_INJECT, 32'h0);
+      reg_expect(REG_ERR_INJECT, 32'h0, 32'hFFFF_FFFF, "ras: ERR_INJECT cleared");
+    endtask
+
+    // ------------------------------------------------------------ data parity
+    task ras_data_parity();
+      string      step = "data parity";
+      logic [7:0] asid = asids[ras_space];
+      vpn_t       page = fresh_page();
+
+      ras_restart(step);
+      inject(INJECT_DATA_PARITY);
+      send_page(asid, page);
+      quiesce(step);
+      send_page(asid, page);
+      quiesce(step);
+      counts_expect(step, '{CNT_PARITY_ERRORS: 1, CNT_WALKS: 2, CNT_FILLS: 2, CNT_MULTI_HITS: 0,
+                            default: -1});
+      status_expect(step, 1'b0);
+    endtask
+
+    // ------------------------------------------------------------ port 0
+    task ras_port0();
+      string      step = "tag error on port 0";
+      logic [7:0] asid = asids[ras_space];
+      vpn_t       page = fresh_page();
+      vpn_t       filled[$];
+      int         walks_before;
+
+      // the fill's own replay is the first lookup of the bad tag
+      ras_restart(step);
+      inject(INJECT_TLB_TAG);
+      reg_expect(REG_ERR_INJECT, INJECT_TLB_TAG, 32'hF, {step, ", ERR_INJECT armed"});
+      send_page(asid, page);
+      quiesce(step);
+      reg_expect(REG_ERR_INJECT, 32'h0, INJECT_TLB_TAG, {step, ", TLB_TAG after its fill"});
+      counts_expect(step, '{CNT_REQUESTS: 1, CNT_LOOKUPS: 3, CNT_HITS: 1, CNT_ALLOCATIONS: 2,
+                            CNT_MERGES: 0, CNT_WALKS: 2, CNT_FILLS: 2, CNT_MULTI_HITS: 0,
+                            CNT_PARITY_ERRORS: 1, CNT_FILL_ERRORS: 0, CNT_REPLAYS: 2,
+                            CNT_TRANSFERS: 1, default: -1});
+      status_expect(step, 1'b1);
+      walk_ids_expect(step, "0 0");
+
+      send_page(asid, page);
+      quiesce(step);
+      counts_expect({step, ", next hit"}, '{CNT_HITS: 2, CNT_WALKS: 2, CNT_PARITY_ERRORS: 1,
+                                           default: -1});
+
+      // The bad entry stays disabled, so TLB_ENTRIES pages no longer fit.
+      filled.push_back(page);
+      while (filled.size() < tlb_entries) begin
+        filled.push_back(fresh_page());
+        send_page(asid, filled[filled.size() - 1]);
+        drain({step, ", capacity"});
+      end
+      quiesce({step, ", capacity"});
+      walks_before = mmu.walks_seen;
+      foreach (filled[i])
+        send_page(asid, filled[i]);
+      quiesce({step, ", capacity"});
+      if (mmu.walks_seen == walks_before)
+        fail($sformatf("%s: %0d pages stayed resident with one micro-TLB entry disabled", step,
+                       tlb_entries));
+      counts_expect({step, ", capacity"}, '{CNT_PARITY_ERRORS: 1, CNT_MULTI_HITS: 0,
+                                           default: -1});
+    endtask
+
+    // ------------------------------------------------------------ port 1
+    // Both pages miss. The first fill installs cleanly, the second with a
+    // bad tag, and the replay then carries the bad page on port 1.
+    task ras_port1();
+      string      step = "tag error on port 1";
+      logic [7:0] asid = asids[ras_space];
+      vpn_t       pages[$];
+
+      ras_restart(step);
+      pages.push_back(fresh_page());
+      pages.push_back(fresh_page());
+      mmu.hold_walks = 1'b1;
+      send(ordered_request(asid, pages));
+      wait_held(2, step);
+      mmu.hold_walks = 1'b0;
+      void'(mmu.answer_now(asid, pages[0]));
+      cycles(20);
+      inject(INJECT_TLB_TAG);
+      void'(mmu.answer_now(asid, pages[1]));
+      quiesce(step);
+      counts_expect(step, '{CNT_LOOKUPS: 5, CNT_HITS: 2, CNT_ALLOCATIONS: 3, CNT_WALKS: 3,
+                            CNT_FILLS: 3, CNT_MULTI_HITS: 0, CNT_PARITY_ERRORS: 1,
+                            CNT_FILL_ERRORS: 0, CNT_REPLAYS: 2, CNT_TRANSFERS: 2, default: -1});
+      status_expect(step, 1'b1);
+      walk_ids_expect(step, "0 1 0");
+    endtask
+
+    // ------------------------------------------------------------ both ports
+    // Two 4 KB pages of one 64 KB page: the second fill rewrites the entry
+    // of the first with VPN bit 0 inverted, which the 64 KB compare masks.
+    task ras_both_ports_one_entry();
+      string      step = "tag error on both ports, one entry";
+      logic [7:0] asid = asids[ras_space];
+      pt_entry    entry = medium_pages[ras_space][0];
+      vpn_t       pages[$];
+
+      ras_restart(step);
+      pages.push_back(entry.base | 36'h2);
+      pages.push_back(entry.base | 36'h6);
+      mmu.hold_walks = 1'b1;
+      send(ordered_request(asid, pages));
+      wait_held(2, step);
+      mmu.hold_walks = 1'b0;
+      void'(mmu.answer_now(asid, pages[0]));
+      cycles(20);
+      inject(INJECT_TLB_TAG | INJECT_TAG_FLIP);
+      void'(mmu.answer_now(asid, pages[1]));
+      quiesce(step);
+      counts_expect(step, '{CNT_LOOKUPS: 6, CNT_HITS: 2, CNT_ALLOCATIONS: 4, CNT_WALKS: 4,
+                            CNT_FILLS: 4, CNT_MULTI_HITS: 0, CNT_PARITY_ERRORS: 1,
+                            CNT_FILL_ERRORS: 0, CNT_REPLAYS: 2, CNT_TRANSFERS: 1, default: -1});
+      status_expect(step, 1'b1);
+      walk_ids_expect(step, "0 1 0 1");
+
+      send(ordered_request(asid, pages));
+      quiesce(step);
+      counts_expect({step, ", next hit"}, '{CNT_HITS: 4, CNT_WALKS: 4, CNT_PARITY_ERRORS: 1,
+                                           CNT_MULTI_HITS: 0, default: -1});
+    endtask
+
+    // ------------------------------------------------------------ two entries
+    task ras_two_bad_entries();
+      string      step = "tag errors on both ports, two entries";
+      logic [7:0] asid = asids[ras_space];
+      vpn_t       pages[$];
+
+      ras_restart(step);
+      pages.push_back(medium_pages[ras_space][1].base | 36'h4);
+      pages.push_back(fresh_page());
+      mmu.hold_walks = 1'b1;
+      send(ordered_request(asid, pages));
+      wait_held(2, step);
+      inject(INJECT_TLB_TAG | INJECT_TAG_FLIP);
+      void'(mmu.answer_now(asid, pages[0]));
+      cycles(20);
+      inject(INJECT_TLB_TAG);
+      mmu.hold_walks = 1'b0;
+      void'(mmu.answer_now(asid, pages[1]));
+      quiesce(step);
+      counts_expect(step, '{CNT_LOOKUPS: 6, CNT_HITS: 2, CNT_ALLOCATIONS: 4, CNT_WALKS: 4,
+                            CNT_FILLS: 4, CNT_MULTI_HITS: 0, CNT_PARITY_ERRORS: 2,
+                            CNT_FILL_ERRORS: 0, CNT_REPLAYS: 2, CNT_TRANSFERS: 1, default: -1});
+      status_expect(step, 1'b1);
+      walk_ids_expect(step, "0 1 0 1");
+    endtask
+
+    // ------------------------------------------------------------ 2 MB and PMT
+    // The replay of two pages finds the bad 2 MB entry on both ports and
+    // allocates two PMT entries with bad tags in the same cycle: one
+    // micro-TLB error and two poisoned entries.
+    task ras_large_page_and_pmt();
+      string      step = "2 MB entry and PMT entries with tag errors";
+      logic [7:0] asid = asids[ras_space];
+      pt_entry    entry = large_pages[ras_space][0];
+      vpn_t       pages[$];
+
+      ras_restart(step);
+      pages.push_back(entry.base | 36'h10);
+      pages.push_back(entry.base | 36'h22);
+      mmu.hold_walks = 1'b1;
+      send(ordered_request(asid, pages));
+      wait_held(2, step);
+      mmu.hold_walks = 1'b0;
+      void'(mmu.answer_now(asid, pages[0]));
+      cycles(20);
+      inject(INJECT_TLB_TAG | INJECT_PMT_TAG | INJECT_TAG_FLIP);
+      void'(mmu.answer_now(asid, pages[1]));
+      quiesce(step);
+      reg_expect(REG_ERR_INJECT, 32'h0, INJECT_TLB_TAG | INJECT_PMT_TAG,
+                 {step, ", injection bits after use"});
+      counts_expect(step, '{CNT_LOOKUPS: 8, CNT_HITS: 2, CNT_ALLOCATIONS: 6, CNT_MERGES: 0,
+                            CNT_WALKS: 4, CNT_FILLS: 4, CNT_MULTI_HITS: 0,
+                            CNT_PARITY_ERRORS: 3, CNT_FILL_ERRORS: 0, CNT_REPLAYS: 3,
+                            CNT_TRANSFERS: 1, default: -1});
+      status_expect(step, 1'b1);
+      walk_ids_expect(step, "0 1 2 3");
+
+      // the poisoned entries stay out of use until a core reset
+      for (int i = 0; i < 3; i++) begin
+        send_page(asid, fresh_page());
+        drain(step);
+      end
+      quiesce(step);
+      if (mmu.walks_with_id(0) != 1 || mmu.walks_with_id(1) != 1)
+        fail($sformatf("%s: poisoned PMT entry allocated again (walk ids %s)", step,
+                       mmu.walk_ids()));
+    endtask
+
+    // ------------------------------------------------------------ PMT, credits free
+    // With walk credits free the walk would leave at once, but the entry is
+    // poisoned in its first cycle of WAIT, so no walk carries the flipped
+    // VPN. A second miss right behind takes no merge into it.
+    task ras_pmt_flip();
+      string      step = "PMT tag with VPN bit 0 inverted";
+      logic [7:0] asid = asids[ras_space];
+      vpn_t       page = fresh_page();
+
+      ras_restart(step);
+      mmu.hold_walks = 1'b1;
+      inject(INJECT_PMT_TAG | INJECT_TAG_FLIP);
+      send_page(asid, page);
+      send_page(asid, page);
+      wait_accepted();
+      cycles(80);
+      walk_ids_expect({step, ", walks held"}, "1");
+      mmu.release_walks(1'b0);
+      quiesce(step);
+      counts_expect(step, '{CNT_LOOKUPS: 5, CNT_HITS: 2, CNT_ALLOCATIONS: 2, CNT_MERGES: 1,
+                            CNT_WALKS: 1, CNT_FILLS: 1, CNT_PARITY_ERRORS: 1,
+                            CNT_FILL_ERRORS: 0, CNT_REPLAYS: 3, CNT_TRANSFERS: 2, default: -1});
+      status_expect(step, 1'b1);
+
+      // fills by the poisoned entry's id, with the stored and the true VPN
+      mmu.bad_fill(4'd0, page ^ 36'h1, asid, random_ppn(), SIZE_4K, 1'b0);
+      mmu.bad_fill(4'd0, page, asid, random_ppn(), SIZE_4K, 1'b0);
+      wait_link_quiet(step);
+      send_page(asid, page);
+      quiesce(step);
+      counts_expect({step, ", fills by id"}, '{CNT_FILL_ERRORS: 2, CNT_FILLS: 1, CNT_WALKS: 1,
+                                               CNT_HITS: 3, default: -1});
+      credits_expect(step);
+      if (mmu.walks_with_id(0) != 0)
+        fail($sformatf("%s: poisoned PMT entry walked (walk ids %s)", step, mmu.walk_ids()));
+    endtask
+
+    // ------------------------------------------------------------ D2
+    // Every walk credit is in use, so the poisoned entry waits in the walk
+    // queue and must be dropped there without a walk or a credit.
+    task ras_pmt_wait();
+      string      step = "poisoned WAIT entry";
+      logic [7:0] asid = asids[ras_space];
+      vpn_t       page;
+
+      ras_restart(step);
+      mmu.hold_walks = 1'b1;
+      for (int i = 0; i < WALK_CREDITS; i++)
+        send_page(asid, fresh_page());
+      wait_held(WALK_CREDITS, step);
+      cycles(10);
+      inject(INJECT_PMT_TAG | INJECT_TAG_FLIP);
+      page = fresh_page();
+      send_page(asid, page);
+      send_page(asid, page);
+      wait_accepted();
+      cycles(80);
+      mmu.release_walks(1'b0);
+      quiesce(step);
+      counts_expect(step, '{CNT_ALLOCATIONS: 6, CNT_WALKS: 5, CNT_FILLS: 5,
+                            CNT_PARITY_ERRORS: 1, CNT_FILL_ERRORS: 0, CNT_MULTI_HITS: 0,
+                            CNT_TRANSFERS: 6, default: -1});
+      status_expect(step, 1'b1);
+      if (mmu.walks_of(asid, page) != 1 || mmu.walks_with_id(4) != 0)
+        fail($sformatf("%s: %0d walks for the page, walk ids %s (entry 4 poisoned)", step,
+                       mmu.walks_of(asid, page), mmu.walk_ids()));
+      credits_expect(step);
+    endtask
+
+    // ------------------------------------------------------------ D4
+    // Fills by the id of a FREE, a WAIT and a FILLED entry are fill errors
+    // in both revisions. Each carries a fresh PPN, which the scoreboard
+    // would catch if it were installed.
+    task ras_fill_ids();
+      string      step = "fills by id";
+      logic [7:0] asid = asids[ras_space];
+      vpn_t       target = fresh_page();
+      vpn_t       early[$];
+      vpn_t       waiting;
+      logic [3:0] id;
+
+      ras_restart(step);
+      mmu.bad_fill(4'd0, target, asid, random_ppn(), SIZE_4K, 1'b0);
+      mmu.bad_fill(4'd7, target, asid, random_ppn(), SIZE_4K, 1'b0);
+      mmu.bad_fill(4'd15, target, asid, random_ppn(), SIZE_4K, 1'b0);
+      wait_link_quiet(step);
+      send_page(asid, target);
+      quiesce(step);
+
+      // entry 4 waits for a walk credit
+      mmu.hold_walks = 1'b1;
+      for (int i = 0; i < WALK_CREDITS; i++) begin
+        early.push_back(fresh_page());
+        send_page(asid, early[i]);
+      end
+      wait_held(WALK_CREDITS, step);
+      waiting = fresh_page();
+      send_page(asid, waiting);
+      wait_accepted();
+      cycles(20);
+      mmu.bad_fill(4'd4, waiting, asid, random_ppn(), SIZE_4K, 1'b0);
+      cycles(30);
+
+      // a repeated fill right behind the first finds its entry FILLED or FREE
+      if (!mmu.find_walk(asid, early[0], id))
+        fail($sformatf("%s: no walk held for the first page", step));
+      void'(mmu.answer_now(asid, early[0]));
+      mmu.bad_fill(id, early[0], asid, random_ppn(), SIZE_4K, 1'b0);
+      cycles(30);
+      mmu.release_walks(1'b0);
+      quiesce(step);
+      send_page(asid, early[0]);
+      send_page(asid, waiting);
+      quiesce(step);
+      counts_expect(step, '{CNT_FILL_ERRORS: 5, CNT_FILLS: 6, CNT_WALKS: 6, CNT_ALLOCATIONS: 6,
+                            CNT_LOOKUPS: 14, CNT_HITS: 8, CNT_REPLAYS: 6, CNT_MULTI_HITS: 0,
+                            default: -1});
+      walk_ids_expect(step, "0 0 1 2 3 4");
+      status_expect(step, 1'b0);
+    endtask
+
+    // ------------------------------------------------------------ fill search
+    // A latent bad tag B holds page V's data under the tag of its neighbour
+    // V'. The fill of V' searches the tags and meets B, while a lookup of V'
+    // is swept from well ahead of the fill to behind it. B is found once,
+    // by whichever comes first, and the fill never writes B.
+    task ras_fill_search();
+      logic [7:0] asid = asids[ras_space];
+      pt_entry    page = add_even_page();
+      vpn_t       neighbour = page.base | 36'h1;
+
+      void'(table_ref.add(asid, neighbour, SIZE_4K, random_ppn(), 1'b0));
+      for (int offset = -6; offset <= 4; offset++) begin
+        string step = $sformatf("fill search against a lookup, offset %0d", offset);
+        int    walks_before;
+        ras_restart(step);
+        mmu.hold_walks = 1'b1;
+        send_page(asid, neighbour);
+        wait_held(1, step);
+        inject(INJECT_TLB_TAG | INJECT_TAG_FLIP);
+        send_page(asid, page.base);
+        wait_held(2, step);
+        void'(mmu.answer_now(asid, page.base));
+        wait_held(2, step);
+        cycles(4);
+        if (offset < 0) begin
+          send_page(asid, neighbour);
+          cycles(-offset);
+        end
+        void'(mmu.answer_now(asid, neighbour));
+        if (offset >= 0) begin
+          cycles(offset);
+          send_page(asid, neighbour);
+        end
+        mmu.hold_walks = 1'b0;
+        mmu.release_walks(1'b0);
+        quiesce(step);
+        counts_expect(step, '{CNT_PARITY_ERRORS: 1, CNT_MULTI_HITS: 0, CNT_FILL_ERRORS: 0,
+                              default: -1});
+        status_expect(step, 1'b1);
+        walks_before = mmu.walks_seen;
+        send_page(asid, neighbour);
+        quiesce(step);
+        if (mmu.walks_seen != walks_before)
+          fail($sformatf("%s: the neighbour page is not resident after its fill", step));
+      end
+    endtask
+
+    // ------------------------------------------------------------ demaps
+    // A demap removes what it matches, bad or not, and counts nothing.
+    task ras_demap();
+      string      step = "demap of bad tags";
+      logic [7:0] asid = asids[ras_space];
+      pt_entry    removed = add_even_page();
+      pt_entry    escaped = add_even_page();
+      vpn_t       removed_neighbour = removed.base | 36'h1;
+      vpn_t       escaped_neighbour = escaped.base | 36'h1;
+
+      void'(table_ref.add(asid, removed_neighbour, SIZE_4K, random_ppn(), 1'b0));
+      void'(table_ref.add(asid, escaped_neighbour, SIZE_4K, random_ppn(), 1'b0));
+      ras_restart(step);
+      make_latent(removed, step);
+      make_latent(escaped, step);
+      counts_expect({step, ", latent"}, '{CNT_PARITY_ERRORS: 0, CNT_WALKS: 4, default: -1});
+      status_expect({step, ", latent"}, 1'b0);
+
+      // the bad tag matches the first demap and escapes the second
+      wait_demap(mmu.demap(KIND_DEMAP_PAGE, asid, removed_neighbour, SIZE_4K), step);
+      wait_demap(mmu.demap(KIND_DEMAP_PAGE, asid, escaped.base, SIZE_4K), step);
+      counts_expect({step, ", demaps"}, '{CNT_PARITY_ERRORS: 0, CNT_DEMAPS: 2, default: -1});
+      status_expect({step, ", demaps"}, 1'b0);
+      send_page(asid, removed_neighbour);
+      quiesce(step);
+      counts_expect({step, ", removed"}, '{CNT_PARITY_ERRORS: 0, CNT_WALKS: 5, default: -1});
+      send_page(asid, escaped_neighbour);
+      quiesce(step);
+      counts_expect({step, ", escaped"}, '{CNT_PARITY_ERRORS: 1, CNT_WALKS: 6, default: -1});
+      status_expect({step, ", escaped"}, 1'b1);
+
+      // A lookup of the bad tag swept against its demap. Ahead of the demap
+      // it finds the error, behind it nothing.
+      for (int offset = -4; offset <= 4; offset++) begin
+        int value;
+        step = $sformatf("demap against a lookup of a bad tag, offset %0d", offset);
+        ras_restart(step);
+        make_latent(removed, step);
+        if (offset < 0) begin
+          send_page(asid, removed_neighbour);
+          cycles(-offset);
+        end
+        void'(mmu.demap(KIND_DEMAP_PAGE, asid, removed_neighbour, SIZE_4K));
+        if (offset >= 0) begin
+          cycles(offset);
+          send_page(asid, removed_neighbour);
+        end
+        quiesce(step);
+        counter_read(CNT_PARITY_ERRORS, value);
+        if (value > 1)
+          fail($sformatf("%s: PARITY_ERRORS reads %0d, expected 0 or 1", step, value));
+        status_expect(step, value != 0);
+        counts_expect(step, '{CNT_DEMAPS: 1, CNT_MULTI_HITS: 0, default: -1});
+      end
+    endtask
+
+    // ------------------------------------------------------------ PMT sweep
+    // A fill by id, or a page demap, swept across the allocation and drop
+    // of a poisoned entry (entry 0). The fill is a fill error at every
+    // offset and the demap leaves the WAIT entry alone.
+    task ras_pmt_sweep();
+      logic [7:0] asid = asids[ras_space];
+      vpn_t       page = fresh_page();
+
+      for (int round = 0; round < 18; round++) begin
+        bit    by_fill = round < 12;
+        int    offset = by_fill ? round - 2 : 2 * (round - 12) - 2;
+        string step = $sformatf("PMT error against a %s, offset %0d",
+                                by_fill ? "fill by id" : "demap", offset);
+        ras_restart(step);
+        inject(INJECT_PMT_TAG | ((round % 2 != 0) ? INJECT_TAG_FLIP : 32'h0));
+        if (offset < 0) begin
+          if (by_fill)
+            mmu.bad_fill(4'd0, page, asid, random_ppn(), SIZE_4K, 1'b0);
+          else
+            void'(mmu.demap(KIND_DEMAP_PAGE, asid, page, SIZE_4K));
+          cycles(-offset);
+        end
+        send_page(asid, page);
+        if (offset >= 0) begin
+          cycles(offset);
+          if (by_fill)
+            mmu.bad_fill(4'd0, page, asid, random_ppn(), SIZE_4K, 1'b0);
+          else
+            void'(mmu.demap(KIND_DEMAP_PAGE, asid, page, SIZE_4K));
+        end
+        quiesce(step);
+        counts_expect(step, '{CNT_PARITY_ERRORS: 1, CNT_FILL_ERRORS: by_fill ? 1 : 0,
+                              CNT_DEMAPS: by_fill ? 0 : 1, CNT_FILLS: mmu.fills_sent,
+                              CNT_WALKS: mmu.walks_seen, default: -1});
+        status_expect(step, 1'b1);
+        if (mmu.walks_with_id(0) != 0 || mmu.walks_of(asid, page) == 0)
+          fail($sformatf("%s: walk ids %s, none may be 0 and one must be for the page", step,
+                         mmu.walk_ids()));
+      end
+    endtask
+
+    // ------------------------------------------------------------ multi-hit
+    // A page V is installed with the tag of V' = V ^ 1. The page table then
+    // maps V's 64 KB region as one page, and the demap of V leaves the bad
+    // tag in place. A lookup of V' matches both the bad tag and the 64 KB
+    // entry, so it is a hit on the 64 KB entry, counted once as an error.
+    task ras_multi_hit();
+      string      step = "multi-hit with one bad match";
+      logic [7:0] asid = asids[ras_space];
+      vpn_t       region;
+      pt_entry    page;
+      vpn_t       other;
+
+      do
+        region = random_vpn() & ~36'hF;
+      while (table_ref.overlaps(asid, region, SIZE_64K));
+      page  = table_ref.add(asid, region | 36'h6, SIZE_4K, random_ppn(), 1'b0);
+      other = region | 36'hC;
+
+      ras_restart(step);
+      make_latent(page, step);
+      table_ref.unmap(page);
+      void'(table_ref.add(asid, region, SIZE_64K, random_ppn(), 1'b0));
+      wait_demap(mmu.demap(KIND_DEMAP_PAGE, asid, page.base, SIZE_4K), step);
+      send_page(asid, other);
+      quiesce(step);
+      counts_expect({step, ", 64 KB entry"}, '{CNT_PARITY_ERRORS: 0, CNT_WALKS: 3, CNT_HITS: 2,
+                                               default: -1});
+      send_page(asid, page.base ^ 36'h1);
+      quiesce(step);
+      counts_expect(step, '{CNT_PARITY_ERRORS: 1, CNT_MULTI_HITS: 0, CNT_WALKS: 3, CNT_HITS: 3,
+                            CNT_LOOKUPS: 6, default: -1});
+      status_expect(step, 1'b1);
+      send_page(asid, page.base ^ 36'h1);
+      send_page(asid, page.base);
+      quiesce(step);
+      counts_expect({step, ", next hits"}, '{CNT_PARITY_ERRORS: 1, CNT_MULTI_HITS: 0,
+                                             CNT_WALKS: 3, CNT_HITS: 5, default: -1});
+    endtask
+
+    // ------------------------------------------------------------ D3
+    // Each poisoned entry is the lowest free one, so allocation must move
+    // up past it. Once all sixteen are poisoned, misses wait for a core
+    // reset, after which the first request works as after power-up.
+    task ras_lowest_entries();
+      string      step = "poisoned lowest PMT entries";
+      logic [7:0] asid = asids[ras_space];
+      vpn_t       pages[$];
+      vpn_t       resident;
+      logic [31:0] status;
+
+      ras_restart(step);
+      for (int k = 0; k < 6; k++) begin
+        inject(INJECT_PMT_TAG | ((k % 2 != 0) ? INJECT_TAG_FLIP : 32'h0));
+        resident = fresh_page();
+        send_page(asid, resident);
+        drain(step, 3000);
+      end
+      for (int j = 0; j < 4; j++) begin
+        inject(INJECT_PMT_TAG);
+        pages.delete();
+        pages.push_back(fresh_page());
+        pages.push_back(fresh_page());
+        send(ordered_request(asid, pages));
+        drain(step, 3000);
+      end
+      quiesce(step);
+      walk_ids_expect(step, "1 2 3 4 5 6 8 9 10 11 12 13 14 15");
+      counts_expect(step, '{CNT_PARITY_ERRORS: 14, CNT_WALKS: 14, CNT_FILLS: 14,
+                            CNT_FILL_ERRORS: 0, default: -1});
+
+      // the last two entries
+      inject(INJECT_PMT_TAG);
+      pages.delete();
+      pages.push_back(fresh_page());
+      pages.push_back(fresh_page());
+      send(ordered_request(asid, pages));
+      wait_accepted();
+      cycles(300);
+      send_page(asid, resident);
+      wait_accepted();
+      cycles(60);
+      if (board.outstanding() != 1 || mmu.walks_seen != 14)
+        fail($sformatf("%s: every entry poisoned, %0d requests outstanding and %0d walks, expected 1 and 14",
+                       step, board.outstanding(), mmu.walks_seen));
+      counts_expect({step, ", all poisoned"}, '{CNT_PARITY_ERRORS: 16, CNT_WALKS: 14,
+                                               default: -1});
+      reg_read(REG_STATUS, status);
+      if (status[2:1] != 2'b10)
+        fail($sformatf("%s: STATUS reads %08h with a miss waiting and RAS_ERROR set", step,
+                       status));
+
+      // core reset with RAS_ERROR set, and a request in the first ready cycle
+      core_reset(10);
+      mmu.clear_statistics();
+      send(ordered_request(asid, pages));
+      wait_ready(step);
+      cycles(2);
+      if (ports.first_accept_after_rise != ports.first_ready_after_rise)
+        fail($sformatf("%s: first request after core reset accepted at cycle %0d, req_ready high at %0d",
+                       step, ports.first_accept_after_rise, ports.first_ready_after_rise));
+      quiesce(step);
+      walk_ids_expect({step, ", after core reset"}, "0 1");
+      counts_expect({step, ", after core reset"}, '{CNT_REQUESTS: 1, CNT_PARITY_ERRORS: 0,
+                                                    CNT_WALKS: 2, default: -1});
+      status_expect({step, ", after core reset"}, 1'b0);
+    endtask
+
+    // ------------------------------------------------------------ traffic
+    // Random traffic with injections by APB while it runs. A PMT injection
+    // disables up to two entries until a core reset, so there are at most
+    // three of them.
+    task ras_traffic(int length, output pt_entry pool[$]);
+      string      step = "injection under traffic";
+      int         space = 0;
+      logic [7:0] asid = asids[space];
+      pt_entry    hot[$];
+      vpn_t       pages[$];
+      longint     end_cycle;
+      longint     next_inject;
+      longint     next_demap;
+      int         pmt_injections = 0;
+      int         demaps = 0;
+      int         lookups;
+      int         hits;
+      int         parity_errors;
+      int         accepted_before;
+      int         transfers_before;
+      logic [31:0] kinds[6] = '{INJECT_TLB_TAG, INJECT_TLB_TAG | INJECT_TAG_FLIP,
+                                INJECT_DATA_PARITY, INJECT_TLB_TAG | INJECT_DATA_PARITY,
+                                INJECT_PMT_TAG, INJECT_PMT_TAG | INJECT_TAG_FLIP};
+
+      ras_restart(step);
+      accepted_before  = board.accepted;
+      transfers_before = board.transfers;
+      for (int i = 0; i < 12; i++) hot.push_back(small_pages[space][i]);
+      for (int i = 0; i < 3; i++) hot.push_back(medium_pages[space][i]);
+      for (int i = 0; i < 2; i++) hot.push_back(large_pages[space][i]);
+      hot.push_back(fault_pages[space][0]);
+      pool = {hot, small_pages[space], medium_pages[space]};
+      mmu.credit_delay_max = 3;
+      mmu.send_gap_percent = 10;
+      mmu.latency_min      = 4;
+      mmu.latency_max      = 60;
+      ports.xl_ready_percent = 80;
+
+      end_cycle   = now_cycle + length;
+      next_inject = now_cycle + 100;
+      next_demap  = now_cycle + 300;
+      while (now_cycle < end_cycle) begin
+        if (ports.queue.size() < 4) begin
+          int shape = $urandom_range(99);
+          int count = (shape < 45) ? 1 : (shape < 80) ? 2 : 3 + int'($urandom_range(8));
+          pick_pages(($urandom_range(9) < 8) ? hot : pool, count, pages);
+          send_pages(asid, pages, ($urandom_range(3) == 0) ? $urandom_range(4) : 0);
+        end
+
+        if (now_cycle >= next_inject && !apb.busy && !apb_demap_active) begin
+          logic [31:0] bits = (pmt_injections == 0) ? kinds[4] : kinds[$urandom_range(5)];
+          if ((bits & INJECT_PMT_TAG) != '0 && pmt_injections >= 3)
+            bits = kinds[$urandom_range(3)];
+          if ((bits & INJECT_PMT_TAG) != '0)
+            pmt_injections++;
+          apb_demap_active = 1'b1;
+          fork
+            begin
+              inject(bits);
+              apb_demap_active = 1'b0;
+            end
+          join_none
+          next_inject = now_cycle + 200 + $urandom_range(500);
+        end
+
+        if (now_cycle >= next_demap) begin
+          pt_entry target = pool[$urandom_range(pool.size() - 1)];
+          if ($urandom_range(3) == 0)
+            void'(mmu.demap(KIND_DEMAP_ALL, '0, '0, SIZE_4K));
+          else begin
+            table_ref.remap(target, random_ppn(), 1'b0);
+            void'(mmu.demap(KIND_DEMAP_PAGE, asid, vpn_in(target), target.size));
+          end
+          demaps++;
+          next_demap = now_cycle + 400 + $urandom_range(800);
+        end
+        cycles(1);
+      end
+      ports.xl_ready_percent = 100;
+      drain(step, 40000);
+      while (apb.busy || apb_demap_active)
+        cycles(1);
+      quiesce(step);
+      mmu.credit_delay_max = 0;
+      mmu.send_gap_percent = 0;
+      mmu.latency_min      = 8;
+      mmu.latency_max      = 20;
+
+      counts_expect(step, '{CNT_REQUESTS: board.accepted - accepted_before,
+                            CNT_TRANSFERS: board.transfers - transfers_before,
+                            CNT_WALKS: mmu.walks_seen, CNT_FILLS: mmu.fills_sent,
+                            CNT_FILL_ERRORS: 0, CNT_DEMAPS: demaps, CNT_MULTI_HITS: 0,
+                            default: -1});
+      counter_read(CNT_PARITY_ERRORS, parity_errors);
+      if (parity_errors == 0)
+        fail($sformatf("%s: PARITY_ERRORS reads 0 after %0d cycles with injections", step,
+                       length));
+      status_expect(step, 1'b1);
+      counter_read(CNT_LOOKUPS, lookups);
+      counter_read(CNT_HITS, hits);
+      $display("ras traffic: %0d requests, %0d walks, %0d lookups, %0d hits, %0d parity errors",
+               board.accepted - accepted_before, mmu.walks_seen, lookups, hits, parity_errors);
+    endtask
+
+    // ------------------------------------------------------------ resets
+    // An APB reset alone keeps RAS_ERROR. A core reset alone in mid-traffic
+    // clears it, and a request in the first ready cycle completes.
+    task ras_resets(pt_entry pool[$]);
+      string      step = "resets with RAS_ERROR set";
+      logic [7:0] asid = asids[0];
+
+      status_expect({step, ", before"}, 1'b1);
+      ports.xl_ready_percent = 70;
+      random_traffic(pool, asid, 120);
+      cycles(100);
+      vif.apb_rst_n = 1'b0;
+      note("RESET apb low");
+      repeat (6) @(posedge vif.apb_clk);
+      #2.0;
+      vif.apb_rst_n = 1'b1;
+      note("RESET apb high");
+      status_expect({step, ", after an APB reset alone"}, 1'b1);
+      drain(step);
+
+      random_traffic(pool, asid, 120);
+      cycles(150);
+      core_reset(8);
+      mmu.clear_statistics();
+      send_page(asid, vpn_in(pool[0]));
+      wait_ready(step);
+      cycles(2);
+      if (ports.first_accept_after_rise != ports.first_ready_after_rise)
+        fail($sformatf("%s: first request after core reset accepted at cycle %0d, req_ready high at %0d",
+                       step, ports.first_accept_after_rise, ports.first_ready_after_rise));
+      ports.xl_ready_percent = 100;
+      quiesce(step);
+      counts_expect({step, ", after a core reset alone"}, '{CNT_REQUESTS: 1,
+                                                            CNT_PARITY_ERRORS: 0,
+                                                            CNT_TRANSFERS: 1, default: -1});
+      status_expect({step, ", after a core reset alone"}, 1'b0);
+    endtask
+
+    task test_ras();
+      pt_entry pool[$];
+
+      build_world(200);
+      mmu.latency_min = 8;
+      mmu.latency_max = 20;
+      if (revision == 0) begin
+        ras_base();
+        ras_fill_ids();
+        return;
+      end
+      ras_registers();
+      ras_data_parity();
+      ras_port0();
+      ras_port1();
+      ras_both_ports_one_entry();
+      ras_two_bad_entries();
+      ras_large_page_and_pmt();
+      ras_pmt_flip();
+      ras_pmt_wait();
+      ras_fill_ids();
+      ras_fill_search();
+      ras_demap();
+      ras_pmt_sweep();
+      ras_multi_hit();
+      ras_lowest_entries();
+      ras_traffic(12000, pool);
+      ras_resets(pool);
+    endtask
+
+    // ==========================================================================
     // Run
     // ==========================================================================
     function void report();
@@ -2028,6 +2886,7 @@ package gifu_tb_tests_pkg;
         "registers": test_registers();
         "random":    test_random(length);
         "hazards":   test_hazards();
+        "ras":       test_ras();
         default:     fail($sformatf("unknown test %s", test_name));
       endcase
 
