@@ -18,6 +18,9 @@ CTRL, STATUS, DEMAP_VPN, DEMAP_CMD, ERR_INJECT, ID = 0x000, 0x004, 0x008, 0x00C,
 COUNTER_BASE, COUNTERS = 0x040, 13
 REQUESTS, WALKS, FILLS, DEMAPS, MULTI_HITS, FILL_ERRORS, TRANSFERS = 0, 5, 6, 7, 8, 10, 12
 DEMAP_CMD_FIELDS = 0x0303FF0F
+INJECT_FIELDS = {0: 0x1, 1: 0xF}
+INJECT_TAG = 0x6
+RAS_ERROR = 0x4
 
 # A counter event reaches the register a few cycles after the port shows it.
 COUNTER_SLACK = 4
@@ -84,6 +87,9 @@ class PageTable:
         else:
             page.retired.append(page.current)
             page.current = Version(ppn, fault)
+
+    def unmap(self, asid, vpn, size):
+        self.pages.pop((asid, size, vpn & size_keep(size)), None)
 
     def find(self, asid, vpn):
         for size in (0, 1, 2):
@@ -157,6 +163,10 @@ class Model:
         self.clears = {n: (0, 0) for n in range(COUNTERS)}
         self.registers = {CTRL: 0x1, DEMAP_VPN: 0x0, DEMAP_CMD: 0x0}
         self.demap_busy = False
+        self.revision = 0
+        self.tag_injections = []
+        self.last_core_reset = -1
+        self.ras_since = None
         self.accepted = 0
         self.transfers = 0
         self.lanes = 0
@@ -177,6 +187,8 @@ class Model:
         self.walk_credits_back = 0
         self.registers = {CTRL: 0x1, DEMAP_VPN: 0x0, DEMAP_CMD: 0x0}
         self.demap_busy = False
+        self.last_core_reset = cycle
+        self.ras_since = None
         for n in range(COUNTERS):
             self.clears[n] = (cycle, cycle + 8)
 
@@ -330,6 +342,41 @@ class Model:
         else:
             self.credit(cycle, ("demap", seq))
 
+    # ------------------------------------------------------------ tag parity
+    # In ras a tag error can only follow a tag injection written since the
+    # last core reset. The write may still be completing when its error is
+    # seen, so its start cycle counts.
+    def tag_armed(self, cycle):
+        return any(self.last_core_reset < start <= cycle for start in self.tag_injections)
+
+    def ras(self, cycle, fields):
+        level = int(fields["level"])
+        if self.revision == 0:
+            if level:
+                self.fail(cycle, "ras_error raised in the base revision")
+        elif level and not self.tag_armed(cycle):
+            self.fail(cycle, "ras_error raised with no tag injection since the core reset")
+        elif not level and not self.in_reset_window(cycle, cycle):
+            self.fail(cycle, "ras_error fell without a core reset")
+        if level and self.ras_since is None:
+            self.ras_since = cycle
+
+    def status_read(self, cycle, data, start):
+        if data & ~0x7:
+            self.fail(cycle, f"STATUS reads {data:08x}")
+        if data & RAS_ERROR:
+            if self.revision == 0:
+                self.fail(cycle, f"STATUS.RAS_ERROR set in the base revision ({data:08x})")
+            elif not self.tag_armed(cycle):
+                self.fail(cycle, "STATUS.RAS_ERROR set with no tag injection since the core reset")
+            if self.ras_since is None:
+                self.ras_since = cycle
+        elif self.ras_since is not None and start > self.ras_since:
+            self.fail(cycle, f"STATUS.RAS_ERROR clear after it was seen set at cycle "
+                             f"{self.ras_since}, with no core reset between")
+        if not data & 0x1:
+            self.demap_busy = False
+
     # ------------------------------------------------------------ registers
     def in_reset_window(self, start, cycle):
         return self.core_in_reset or any(start - 8 <= reset <= cycle + 8
@@ -380,6 +427,8 @@ class Model:
             if error or data >> 24 != 0x47 or (data >> 8) & 0xFF != 16 or \
                     not 48 <= data & 0xFF <= 64 or (data >> 16) & 0xFF > 1:
                 self.fail(cycle, f"ID access: pslverr {error} data {data:08x}")
+            elif not write:
+                self.revision = (data >> 16) & 0xFF
             return
         if self.in_reset_window(start, cycle):
             if self.in_reset_throughout(start) and not error:
@@ -415,13 +464,10 @@ class Model:
                 self.fail(cycle, f"register {address:03x} reads {data:08x}, "
                                  f"expected {self.registers[address]:08x}")
         elif address == STATUS:
-            if data & ~0x7 or (data & 0x4):
-                self.fail(cycle, f"STATUS reads {data:08x}")
-            if not data & 0x1:
-                self.demap_busy = False
+            self.status_read(cycle, data, start)
         elif address == ERR_INJECT:
-            if data & ~0x1:
-                self.fail(cycle, f"ERR_INJECT reads {data:08x}")
+            if data & ~INJECT_FIELDS[self.revision]:
+                self.fail(cycle, f"ERR_INJECT reads {data:08x} in revision {self.revision}")
         elif address >= COUNTER_BASE:
             index = (address - COUNTER_BASE) // 4
             bounds = self.counter_bounds(index, start, cycle)
@@ -440,6 +486,11 @@ class Model:
                 fields = dict(word.split("=", 1) for word in match.group(3).split())
                 self.mode_changes.append((int(fields["start"]), int(match.group(1)),
                                           fields["bypass"] == "1"))
+            elif match and match.group(2) == "APB" and match.group(3).startswith("W "):
+                fields = dict(word.split("=", 1) for word in match.group(3).split() if "=" in word)
+                if int(fields["addr"], 16) == ERR_INJECT and fields.get("err") == "0" and \
+                        int(fields["data"], 16) & INJECT_TAG:
+                    self.tag_injections.append(int(fields["start"]))
         self.mode_changes.sort()
         for number, line in enumerate(text.splitlines(), 1):
             match = self.LINE.match(line)
@@ -462,6 +513,11 @@ class Model:
             elif kind == "MAP":
                 self.table.map(int(fields["asid"], 16), int(fields["vpn"], 16),
                                int(fields["size"]), int(fields["ppn"], 16), int(fields["fault"]))
+            elif kind == "UNMAP":
+                self.table.unmap(int(fields["asid"], 16), int(fields["vpn"], 16),
+                                 int(fields["size"]))
+            elif kind == "RAS":
+                self.ras(cycle, fields)
             elif kind == "WALK":
                 self.walk(cycle, fields)
             elif kind == "FILL":
