@@ -2431,16 +2431,21 @@ package gifu_tb_tests_pkg;
     // A latent bad tag B holds page V's data under the tag of its neighbour
     // V'. The fill of V' searches the tags and meets B, while a lookup of V'
     // is swept from well ahead of the fill to behind it. B is found once,
-    // by whichever comes first, and the fill never writes B.
+    // by whichever comes first, and the fill never writes B. A lookup ahead
+    // of the fill merges into its entry, one behind it hits, and the sweep
+    // must see both.
     task ras_fill_search();
       logic [7:0] asid = asids[ras_space];
       pt_entry    page = add_even_page();
       vpn_t       neighbour = page.base | 36'h1;
+      int         ahead = 0;
+      int         behind = 0;
 
       void'(table_ref.add(asid, neighbour, SIZE_4K, random_ppn(), 1'b0));
       for (int offset = -6; offset <= 4; offset++) begin
         string step = $sformatf("fill search against a lookup, offset %0d", offset);
         int    walks_before;
+        int    merges;
         ras_restart(step);
         mmu.hold_walks = 1'b1;
         send_page(asid, neighbour);
@@ -2466,12 +2471,21 @@ package gifu_tb_tests_pkg;
         counts_expect(step, '{CNT_PARITY_ERRORS: 1, CNT_MULTI_HITS: 0, CNT_FILL_ERRORS: 0,
                               default: -1});
         status_expect(step, 1'b1);
+        counter_read(CNT_MERGES, merges);
+        if (merges != 0)
+          ahead++;
+        else
+          behind++;
         walks_before = mmu.walks_seen;
         send_page(asid, neighbour);
         quiesce(step);
         if (mmu.walks_seen != walks_before)
           fail($sformatf("%s: the neighbour page is not resident after its fill", step));
       end
+      $display("fill search sweep: lookup ahead of the fill at %0d offsets, behind at %0d",
+               ahead, behind);
+      if (ahead == 0 || behind == 0)
+        fail("fill search sweep: the lookup did not fall on both sides of the fill");
     endtask
 
     // ------------------------------------------------------------ demaps
@@ -2483,6 +2497,8 @@ package gifu_tb_tests_pkg;
       pt_entry    escaped = add_even_page();
       vpn_t       removed_neighbour = removed.base | 36'h1;
       vpn_t       escaped_neighbour = escaped.base | 36'h1;
+      int         found = 0;
+      int         missed = 0;
 
       void'(table_ref.add(asid, removed_neighbour, SIZE_4K, random_ppn(), 1'b0));
       void'(table_ref.add(asid, escaped_neighbour, SIZE_4K, random_ppn(), 1'b0));
@@ -2506,7 +2522,7 @@ package gifu_tb_tests_pkg;
       status_expect({step, ", escaped"}, 1'b1);
 
       // A lookup of the bad tag swept against its demap. Ahead of the demap
-      // it finds the error, behind it nothing.
+      // it finds the error, behind it nothing, and the sweep must see both.
       for (int offset = -4; offset <= 4; offset++) begin
         int value;
         step = $sformatf("demap against a lookup of a bad tag, offset %0d", offset);
@@ -2527,7 +2543,15 @@ package gifu_tb_tests_pkg;
           fail($sformatf("%s: PARITY_ERRORS reads %0d, expected 0 or 1", step, value));
         status_expect(step, value != 0);
         counts_expect(step, '{CNT_DEMAPS: 1, CNT_MULTI_HITS: 0, default: -1});
+        if (value != 0)
+          found++;
+        else
+          missed++;
       end
+      $display("demap sweep: bad tag found ahead of the demap at %0d offsets, removed first at %0d",
+               found, missed);
+      if (found == 0 || missed == 0)
+        fail("demap sweep: the lookup did not fall on both sides of the demap");
     endtask
 
     // ------------------------------------------------------------ PMT sweep
