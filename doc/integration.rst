@@ -292,11 +292,13 @@ Bit    Name           ``base``        ``ras``
 2      PMT_TAG        reads 0         the PMT entries allocated in the next
                                       cycle in which the table allocates store
                                       their tags with an error
-3      TAG_FLIP       reads 0         error kind for bits 1 and 2: 0 inverts
+3      TAG_FLIP       reads 0         error kind for bits 1, 2 and 4: 0 inverts
                                       the parity bit, 1 inverts VPN bit 0
+4      PMT_SENT       reads 0         the next PMT entry whose walk is sent
+                                      stores its tag with an error
 =====  =============  ==============  ==========================================
 
-In ``base`` bits 1 to 3 ignore writes. In both revisions a data parity
+In ``base`` bits 1 to 4 ignore writes. In both revisions a data parity
 error on a hit turns it into a miss and counts in PARITY_ERRORS, without
 setting ``ras_error``. In ``ras`` a tag error found in the micro-TLB or the
 PMT disables the entry until a core reset, counts in PARITY_ERRORS and sets
@@ -325,7 +327,7 @@ ID.REVISION                     0                          1
 PARITY_ERRORS                   data parity errors on      also each micro-TLB entry
                                 hits, per port             found with a tag error and
                                                            each PMT entry poisoned
-ERR_INJECT bits 1 to 3          read 0                     tag error injection
+ERR_INJECT bits 1 to 4          read 0                     tag error injection
 ==============================  =========================  ==============================
 
 The timing models of the two revisions have the same pins and clock pins,

@@ -493,12 +493,16 @@ Bit    Name           Rev    Meaning
 2      PMT_TAG        ras    the PMT entries allocated in the next cycle in
                              which the table allocates (both, if both ports
                              allocate) store their tags with an error
-3      TAG_FLIP       ras    error kind for bits 1 and 2: 0 inverts the tag's
-                             parity bit, 1 inverts VPN bit 0 and keeps the
-                             parity of the true tag
+3      TAG_FLIP       ras    error kind for bits 1, 2 and 4: 0 inverts the
+                             tag's parity bit, 1 inverts VPN bit 0 and keeps
+                             the parity of the true tag; it is a setting and
+                             is not cleared by use
+4      PMT_SENT       ras    the next PMT entry whose walk is sent stores its
+                             tag with an error in the cycle the walk leaves;
+                             the walk carries the true tag
 =====  =============  =====  ================================================
 
-In ``base`` bits 1 to 3 read 0 and ignore writes. A write to ERR_INJECT in
+In ``base`` bits 1 to 4 read 0 and ignore writes. A write to ERR_INJECT in
 the cycle where the block uses and clears a bit wins, so the written value
 stands. A lookup that later hits an entry with injected data parity is
 treated as a miss, the entry is invalidated, and PARITY_ERRORS counts it.

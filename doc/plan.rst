@@ -1105,8 +1105,9 @@ set for ``ras`` and are not built in ``base``.
 -----------------------
 
 The top-level parameter ``RAS`` selects the revision at elaboration: 0
-builds ``base`` and 1 builds ``ras``. Each revision's design description
-and synthesis set it. The ``ras`` logic sits in generate blocks, so that
+builds ``base`` and 1 builds ``ras``. Its default is the macro ``GIFU_RAS``
+(0 when undefined), which the ``ras`` design description defines, and
+synthesis sets the parameter. The ``ras`` logic sits in generate blocks, so that
 ``base`` elaborates to exactly the logic of the RTL freeze. ID.REVISION
 reads the parameter.
 
@@ -1153,9 +1154,9 @@ data. What happens next depends on its state.
 ==========  =============================================================
 State       Poisoned entry
 ==========  =============================================================
-WAIT        At the head of the walk queue it is dropped without a walk or
-            a walk credit. It is freed, and its waiting slots are woken as
-            by a fill.
+WAIT        At the head of the walk queue it is dropped without a walk,
+            whether or not a walk credit is free. It is freed, and its
+            waiting slots are woken as by a fill.
 SENT        It keeps its id until its fill arrives, so two walks never share
             an id. The fill is accepted by its id alone, installs nothing,
             wakes the waiting slots and frees the entry.
@@ -1190,8 +1191,12 @@ since it no longer matches once invalidated.
 Error injection can flip a stored tag bit as well as a parity bit. The
 ``ras`` fields of ERR_INJECT are given in "Gifu-TLB interface", section 7.
 A micro-TLB injection applies to the next fill that installs. A PMT
-injection applies to the entries allocated in the next cycle in which the
-table allocates, both of them if both ports allocate.
+injection at allocation applies to the entries allocated in the next cycle
+in which the table allocates, both of them if both ports allocate. Such an
+entry is found bad while it waits, so it is dropped at the head of the walk
+queue. A PMT injection at send applies to the next entry whose walk is sent,
+in the cycle the walk leaves with the true tag, so that the entry is found
+bad while it is SENT and its fill is taken by id alone.
 
 12.6 Residual cases
 -------------------
@@ -1314,7 +1319,7 @@ reads, and all runs together stay under 40 seconds.
        demap reaches in the same cycle; an entry disabled after its error
        and not allocated again; injection by APB while traffic runs; a core
        reset alone with RAS_ERROR set, and an access in the first cycle
-       after it. In ``base``: ID.REVISION is 0, ERR_INJECT bits 1 to 3 read
+       after it. In ``base``: ID.REVISION is 0, ERR_INJECT bits 1 to 4 read
        0 and ``ras_error`` stays low.
      - D1 to D5
    * - Demaps
