@@ -554,6 +554,7 @@ module gifu_pmt
     logic [1:0]             state_next [PMT_ENTRIES];
     logic [PMT_ENTRIES-1:0] stale_next;
     logic [PMT_ENTRIES-1:0] poisoned_next;
+    logic [PMT_ENTRIES-1:0] parity_next;
     logic [PMT_ENTRIES-1:0] poisoned_new;
     logic [PMT_WIDTH:0]     poisoned_count;
 
@@ -598,30 +599,41 @@ module gifu_pmt
       end
     end
 
-    // Entry state, with poisoned entries freed by their fill or their drop
+    // Entry state, with poisoned entries freed by their fill or their drop.
+    // The parity of each next word is set per case from the present flops,
+    // so that it adds no gate behind the late fill and allocation decisions.
     always_comb begin
       for (int entry = 0; entry < PMT_ENTRIES; entry++) begin
-        state_next[entry] = entry_state[entry];
-        stale_next[entry] = entry_stale[entry];
+        state_next[entry]    = entry_state[entry];
+        stale_next[entry]    = entry_stale[entry];
+        poisoned_next[entry] = ~state_free[entry] & poisoned_now[entry];
+        parity_next[entry]   = (^entry_state[entry]) ^ entry_stale[entry] ^ poisoned_next[entry];
         if (allocate_mask0[entry] | allocate_mask1[entry]) begin
-          state_next[entry] = PMT_WAIT;
-          stale_next[entry] = 1'b0;
+          state_next[entry]    = PMT_WAIT;
+          stale_next[entry]    = 1'b0;
+          poisoned_next[entry] = 1'b0;
+          parity_next[entry]   = 1'b1;
         end else if (walk_mask[entry]) begin
-          state_next[entry] = PMT_SENT;
+          state_next[entry]    = PMT_SENT;
+          parity_next[entry]   = ~entry_stale[entry] ^ poisoned_next[entry];
         end else if (fill_entry[entry]) begin
-          state_next[entry] = (entry_stale[entry] | poisoned_now[entry]) ? PMT_FREE : PMT_FILLED;
-          stale_next[entry] = 1'b0;
+          state_next[entry]    = (entry_stale[entry] | poisoned_now[entry]) ? PMT_FREE : PMT_FILLED;
+          stale_next[entry]    = 1'b0;
+          poisoned_next[entry] = 1'b0;
+          parity_next[entry]   = 1'b0;
         end else if ((done_mask[entry] & state_filled[entry]) | drop_entry[entry]) begin
-          state_next[entry] = PMT_FREE;
-          stale_next[entry] = 1'b0;
+          state_next[entry]    = PMT_FREE;
+          stale_next[entry]    = 1'b0;
+          poisoned_next[entry] = 1'b0;
+          parity_next[entry]   = 1'b0;
         end else if (demap_match[entry] & (state_sent[entry] | state_filled[entry])) begin
-          stale_next[entry] = 1'b1;
+          stale_next[entry]    = 1'b1;
+          parity_next[entry]   = ~(^entry_state[entry]) ^ poisoned_next[entry];
         end
-        poisoned_next[entry] = (state_next[entry] != PMT_FREE) & poisoned_now[entry];
       end
     end
 
-    // The state parity is rewritten every cycle from the next state. An upset
+    // The state parity is rewritten every cycle with the next word. An upset
     // is poisoned in the cycle it is seen, so the rewrite never hides one.
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -635,7 +647,7 @@ module gifu_pmt
       end else begin
         for (int entry = 0; entry < PMT_ENTRIES; entry++) begin
           entry_state[entry]  <= state_next[entry];
-          state_parity[entry] <= ^{state_next[entry], stale_next[entry], poisoned_next[entry]};
+          state_parity[entry] <= parity_next[entry];
         end
         entry_stale <= stale_next;
         poisoned    <= poisoned_next;
@@ -658,6 +670,9 @@ module gifu_pmt
     always_ff @(posedge clk) begin
       if (!reset) begin
         assert (!head_drop || !state_free[queue_head]);
+        for (int entry = 0; entry < PMT_ENTRIES; entry++) begin
+          assert (parity_next[entry] == ^{state_next[entry], stale_next[entry], poisoned_next[entry]});
+        end
       end
     end
   end else begin : g_base

@@ -546,8 +546,7 @@ module gifu_utlb
     logic                   check1;
     logic [TLB_ENTRIES-1:0] flaw0;
     logic [TLB_ENTRIES-1:0] flaw1;
-    logic [TLB_ENTRIES-1:0] error0;
-    logic [TLB_ENTRIES-1:0] error1;
+    logic [TLB_ENTRIES-1:0] error;
     logic                   spare_any;
     logic [TLB_ENTRIES-1:0] spare_found;
     logic [INDEX_WIDTH-1:0] spare_found_index;
@@ -580,14 +579,13 @@ module gifu_utlb
     assign flaw0  = check0 ? (~tag_good & ~tag_disabled) : '0;
     assign flaw1  = check1 ? (~tag_good & ~tag_disabled) : '0;
 
+    // One vector for both ports, since an entry seen by both counts once
     always_ff @(posedge match_clk) begin
-      error0 <= cam_match0 & flaw0;
-      error1 <= cam_match1 & flaw1;
+      error <= (cam_match0 & flaw0) | (cam_match1 & flaw1);
     end
 
     // An entry dropped by the pass ahead is not found a second time
-    assign found_bad = ((match_kind != PASS_NONE) ? (error0 | error1) : '0)
-                     & tag_valid & ~tag_disabled;
+    assign found_bad = ((match_kind != PASS_NONE) ? error : '0) & tag_valid & ~tag_disabled;
     assign usable    = ~tag_disabled & ~found_bad;
 
     // Last victim choice, when every usable entry is valid and used
