@@ -395,17 +395,17 @@ module gifu_tlb
   // ==========================================================================
   // Micro-TLB
   // ==========================================================================
-  logic [1:0][VPN_WIDTH-1:0] select_vpn;
-  logic [ASID_WIDTH-1:0]     select_asid;
-  logic [1:0]                data_lookup;
-  logic [1:0]                data_hit;
-  logic [1:0]                data_parity_error;
-  logic [1:0][PPN_WIDTH-1:0] data_ppn;
-  logic [1:0][1:0]           data_size;
-  logic [1:0]                data_fault;
-  logic [1:0][VPN_WIDTH-1:0] data_vpn;
-  logic [ASID_WIDTH-1:0]     data_asid;
-  logic [1:0]                event_multi_hit;
+  logic [1:0][VPN_WIDTH-1:0]  select_vpn;
+  logic [ASID_WIDTH-1:0]      select_asid;
+  logic [1:0]                 data_lookup;
+  logic [1:0]                 data_hit;
+  logic [1:0]                 data_parity_error;
+  logic [1:0][PPN_WIDTH-1:0]  data_ppn;
+  logic [1:0][1:0]            data_size;
+  logic [1:0]                 data_fault;
+  logic [1:0][VPN_WIDTH-1:0]  data_vpn;
+  logic [ASID_WIDTH-1:0]      data_asid;
+  logic [1:0]                 event_multi_hit;
   logic [TLB_COUNT_WIDTH-1:0] event_tlb_tag_error;
 
   gifu_utlb #(
