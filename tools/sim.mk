@@ -18,9 +18,9 @@ SIM4_LOGS     := $(addprefix $(SIM4_DIR)/,$(addsuffix .log,$(call sim4_file,$(SI
 
 .PHONY: sim4 sim4-clean
 
-# The design's files from design.json, the macro and cell models, then the
-# testbench files of tb/bench.f.
-$(SIM4_DIR)/files.f: design.json tb/bench.f
+# The design's files from the revision's design description, the macro and
+# cell models, then the testbench files of tb/bench.f.
+$(SIM4_DIR)/files.f: $(DESIGN_JSON) tb/bench.f
 	@mkdir -p $(SIM4_DIR)
 	@printf '%s\n' $(RTL_FILES) $(wildcard tb/macros/*.sv tb/cells/*.sv) > $@
 	@sed -e 's/#.*//' -e '/^ *$$/d' tb/bench.f >> $@
