@@ -1137,16 +1137,22 @@ entry never matches and is never chosen as a victim, until a core reset. If
 one of several matches of a lookup has bad parity, only the good ones count,
 so a single good match remains a hit and MULTI_HITS counts only two or more
 good matches. A fill never writes an entry that S4 finds bad in the same
-cycle. When every entry is disabled, a fill installs nothing.
+cycle. Its victim is the lowest usable entry that is not valid, else the
+lowest usable valid entry that is not used, else the lowest usable valid
+entry, where usable means neither disabled nor found bad in that cycle.
+When no entry is usable, a fill installs nothing. A fill that installs
+nothing (a fill error, or a stale or poisoned entry's fill) makes no search
+and finds no error.
 
 12.3 PMT parity
 ---------------
 
 Each PMT entry holds a tag parity bit over its VPN and ASID, written with the
 key at allocation, and a state parity bit over its state, stale and poisoned
-bits, written again at each change of them. Both are checked every cycle for
-each entry that is not FREE. A FREE entry's key and parity are not reset and
-are never checked. An entry whose check fails is poisoned and disabled in the
+bits, written again at each change of them. The state and its parity are
+reset, so the state parity is checked every cycle for every entry. The tag
+parity is checked every cycle for each entry that is not FREE, because a
+FREE entry's key and tag parity are not reset. An entry whose check fails is poisoned and disabled in the
 next cycle, and the failing check itself already counts as poisoned for the
 decisions of that cycle. A poisoned entry takes no merge and gives no FILLED
 data. What happens next depends on its state.
@@ -1161,6 +1167,9 @@ SENT        It keeps its id until its fill arrives, so two walks never share
             an id. The fill is accepted by its id alone, installs nothing,
             wakes the waiting slots and frees the entry.
 FILLED      It gives no data and is freed as usual when its fill reaches S5.
+FREE        Its state parity is bad, so it may have lost a walk in flight.
+            Its waiting slots are woken as by a fill, and it stays disabled.
+            A fill with its id is a fill error.
 ==========  =============================================================
 
 Only a SENT entry accepts a fill by id alone. A fill with the id of a FREE,
@@ -1208,6 +1217,8 @@ checked. The cases below are not covered.
 * An upset of a FREE PMT entry's state that makes it look busy while no
   walk queue position or slot refers to it. The entry is poisoned and
   disabled and stays out of use until a core reset.
+* An upset of a PMT entry's tag while it is FREE, which the next
+  allocation overwrites.
 * An upset of a disable bit. A disabled entry is only left unused, and a
   cleared one is found again by its parity.
 
