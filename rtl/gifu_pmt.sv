@@ -98,6 +98,7 @@ module gifu_pmt
   logic [PMT_ENTRIES-1:0] state_filled;
   logic [PMT_ENTRIES-1:0] poisoned_now;
   logic [PMT_ENTRIES-1:0] entry_disabled;
+  logic [PMT_ENTRIES-1:0] entry_lost;
   logic [PMT_ENTRIES-1:0] state_open;
 
   always_comb begin
@@ -146,12 +147,13 @@ module gifu_pmt
 
   // The slots drop their wait bit one cycle after the fill. A bit set in
   // between is still cleared, and none is set later because the entry is no
-  // longer WAIT or SENT. A dropped entry clears its bits the same way.
+  // longer WAIT or SENT. A dropped entry clears its bits the same way, and so
+  // does a FREE entry found with a bad state, which may have lost its walk.
   always_ff @(posedge clk) begin
     if (reset) begin
       wait_clear <= '0;
     end else begin
-      wait_clear <= fill_entry | drop_entry;
+      wait_clear <= fill_entry | drop_entry | entry_lost;
     end
   end
 
@@ -549,6 +551,8 @@ module gifu_pmt
     logic [PMT_ENTRIES-1:0] poisoned;
     logic [PMT_ENTRIES-1:0] disabled;
     logic [PMT_ENTRIES-1:0] bad;
+    logic [PMT_ENTRIES-1:0] tag_wrong;
+    logic [PMT_ENTRIES-1:0] state_wrong;
     logic [1:0]             key_parity;
     logic                   write_flip;
     logic [1:0]             state_next [PMT_ENTRIES];
@@ -558,20 +562,26 @@ module gifu_pmt
     logic [PMT_ENTRIES-1:0] poisoned_new;
     logic [PMT_WIDTH:0]     poisoned_count;
 
-    // Both checks come from flops alone, early in the cycle
+    // Both checks come from flops alone, early in the cycle. The state and
+    // its parity are reset, so the state is checked in FREE entries too.
     always_comb begin
       for (int entry = 0; entry < PMT_ENTRIES; entry++) begin
-        logic tag_wrong;
-        logic state_wrong;
-        tag_wrong   = ^{entry_vpn[entry], entry_asid[entry], tag_parity[entry]};
-        state_wrong = ^{entry_state[entry], entry_stale[entry], poisoned[entry],
-                        state_parity[entry]};
-        bad[entry]  = ~state_free[entry] & (tag_wrong | state_wrong);
+        tag_wrong[entry]   = ^{entry_vpn[entry], entry_asid[entry], tag_parity[entry]};
+        state_wrong[entry] = ^{entry_state[entry], entry_stale[entry], poisoned[entry],
+                               state_parity[entry]};
+        bad[entry]         = state_wrong[entry] | (~state_free[entry] & tag_wrong[entry]);
       end
     end
 
+    // A FREE entry found bad is not allocated in that cycle either
     assign poisoned_now   = poisoned | bad;
-    assign entry_disabled = disabled;
+    assign entry_disabled = disabled | state_wrong;
+
+    // A FREE entry with a bad state may have lost a walk in flight, so its
+    // waiting slots are woken as by a fill. It stays poisoned, so that the
+    // walk queue drops it if it still waits there.
+    assign entry_lost = bad & state_free;
+
     assign fill_poisoned  = (message_kind == MSG_FILL) & state_sent[message_id]
                           & poisoned_now[message_id];
 
@@ -606,7 +616,7 @@ module gifu_pmt
       for (int entry = 0; entry < PMT_ENTRIES; entry++) begin
         state_next[entry]    = entry_state[entry];
         stale_next[entry]    = entry_stale[entry];
-        poisoned_next[entry] = ~state_free[entry] & poisoned_now[entry];
+        poisoned_next[entry] = poisoned_now[entry];
         parity_next[entry]   = (^entry_state[entry]) ^ entry_stale[entry] ^ poisoned_next[entry];
         if (allocate_mask0[entry] | allocate_mask1[entry]) begin
           state_next[entry]    = PMT_WAIT;
@@ -669,7 +679,7 @@ module gifu_pmt
 
     always_ff @(posedge clk) begin
       if (!reset) begin
-        assert (!head_drop || !state_free[queue_head]);
+        assert (!head_drop || !state_free[queue_head] || entry_disabled[queue_head]);
         for (int entry = 0; entry < PMT_ENTRIES; entry++) begin
           assert (parity_next[entry] == ^{state_next[entry], stale_next[entry], poisoned_next[entry]});
         end
@@ -678,14 +688,15 @@ module gifu_pmt
   end else begin : g_base
     logic inject_unused;
 
-    assign inject_unused   = inject_tag | inject_flip;
-    assign poisoned_now    = '0;
-    assign entry_disabled  = '0;
-    assign fill_poisoned   = 1'b0;
-    assign head_drop       = 1'b0;
-    assign write_vpn       = data_vpn;
-    assign inject_used     = 1'b0;
-    assign event_tag_error = '0;
+    assign inject_unused    = inject_tag | inject_flip;
+    assign poisoned_now     = '0;
+    assign entry_disabled   = '0;
+    assign entry_lost       = '0;
+    assign fill_poisoned    = 1'b0;
+    assign head_drop        = 1'b0;
+    assign write_vpn        = data_vpn;
+    assign inject_used      = 1'b0;
+    assign event_tag_error  = '0;
   end
 
   // ==========================================================================
