@@ -29,10 +29,12 @@ module gifu_pmt
   input  logic [1:0][VPN_WIDTH-1:0]   select_vpn,
   input  logic [ASID_WIDTH-1:0]       select_asid,
 
-  // error injection into the keys allocated next
+  // error injection into the keys allocated next, or the next walk sent
   input  logic                        inject_tag,
   input  logic                        inject_flip,
   output logic                        inject_used,
+  input  logic                        inject_sent,
+  output logic                        inject_sent_used,
 
   // DATA stage
   input  logic [1:0]                  data_kind,
@@ -99,6 +101,7 @@ module gifu_pmt
   logic [PMT_ENTRIES-1:0] poisoned_now;
   logic [PMT_ENTRIES-1:0] entry_disabled;
   logic [PMT_ENTRIES-1:0] entry_lost;
+  logic [PMT_ENTRIES-1:0] vpn_flip;
   logic [PMT_ENTRIES-1:0] state_open;
 
   always_comb begin
@@ -482,7 +485,7 @@ module gifu_pmt
       fault <= message_fault;
     end
 
-    assign entry_vpn[entry]   = vpn;
+    assign entry_vpn[entry]   = {vpn[VPN_WIDTH-1:1], vpn[0] ^ vpn_flip[entry]};
     assign entry_asid[entry]  = asid;
     assign entry_ppn[entry]   = ppn;
     assign entry_size[entry]  = size;
@@ -553,6 +556,7 @@ module gifu_pmt
     logic [PMT_ENTRIES-1:0] bad;
     logic [PMT_ENTRIES-1:0] tag_wrong;
     logic [PMT_ENTRIES-1:0] state_wrong;
+    logic [PMT_ENTRIES-1:0] sent_mark;
     logic [1:0]             key_parity;
     logic                   write_flip;
     logic [1:0]             state_next [PMT_ENTRIES];
@@ -596,6 +600,11 @@ module gifu_pmt
     assign write_flip  = inject_tag & inject_flip;
     assign inject_used = advance & (allocate[0] | allocate[1]) & inject_tag;
 
+    // Injection at send corrupts the head entry on the edge its walk leaves,
+    // after the walk has taken the true key
+    assign inject_sent_used = walk_send & inject_sent;
+    assign sent_mark        = inject_sent ? walk_mask : '0;
+
     for (genvar port = 0; port < 2; port++) begin : g_write
       assign write_vpn[port]  = {data_vpn[port][VPN_WIDTH-1:1], data_vpn[port][0] ^ write_flip};
       assign key_parity[port] = (^{data_vpn[port], data_asid}) ^ (inject_tag & ~inject_flip);
@@ -605,6 +614,24 @@ module gifu_pmt
       for (int entry = 0; entry < PMT_ENTRIES; entry++) begin
         if (advance & key_write[entry]) begin
           tag_parity[entry] <= (free_first[entry] & allocate[0]) ? key_parity[0] : key_parity[1];
+        end else if (sent_mark[entry] & ~inject_flip) begin
+          tag_parity[entry] <= ~tag_parity[entry];
+        end
+      end
+    end
+
+    // VPN bit 0 of a SENT entry is inverted through a flag, because its key
+    // flops load only with a new key
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        vpn_flip <= '0;
+      end else begin
+        for (int entry = 0; entry < PMT_ENTRIES; entry++) begin
+          if (advance & key_write[entry]) begin
+            vpn_flip[entry] <= 1'b0;
+          end else if (sent_mark[entry] & inject_flip) begin
+            vpn_flip[entry] <= 1'b1;
+          end
         end
       end
     end
@@ -688,10 +715,12 @@ module gifu_pmt
   end else begin : g_base
     logic inject_unused;
 
-    assign inject_unused    = inject_tag | inject_flip;
+    assign inject_unused    = inject_tag | inject_flip | inject_sent;
     assign poisoned_now     = '0;
     assign entry_disabled   = '0;
     assign entry_lost       = '0;
+    assign vpn_flip         = '0;
+    assign inject_sent_used = 1'b0;
     assign fill_poisoned    = 1'b0;
     assign head_drop        = 1'b0;
     assign write_vpn        = data_vpn;

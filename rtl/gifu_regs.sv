@@ -25,8 +25,10 @@ module gifu_regs #(
   output logic        cfg_inject_tag,
   output logic        cfg_inject_pmt,
   output logic        cfg_inject_flip,
+  output logic        cfg_inject_sent,
   input  logic        inject_tag_used,
   input  logic        inject_pmt_used,
+  input  logic        inject_sent_used,
 
   output logic        demap_valid,
   output logic [1:0]  demap_kind,
@@ -119,10 +121,12 @@ module gifu_regs #(
         cfg_inject_tag  <= 1'b0;
         cfg_inject_pmt  <= 1'b0;
         cfg_inject_flip <= 1'b0;
+        cfg_inject_sent <= 1'b0;
       end else if (write_err_inject) begin
         cfg_inject_tag  <= reg_write_data[1];
         cfg_inject_pmt  <= reg_write_data[2];
         cfg_inject_flip <= reg_write_data[3];
+        cfg_inject_sent <= reg_write_data[4];
       end else begin
         if (inject_tag_used) begin
           cfg_inject_tag <= 1'b0;
@@ -130,15 +134,19 @@ module gifu_regs #(
         if (inject_pmt_used) begin
           cfg_inject_pmt <= 1'b0;
         end
+        if (inject_sent_used) begin
+          cfg_inject_sent <= 1'b0;
+        end
       end
     end
   end else begin : g_no_inject
     logic inject_unused;
 
-    assign inject_unused   = inject_tag_used | inject_pmt_used;
+    assign inject_unused   = inject_tag_used | inject_pmt_used | inject_sent_used;
     assign cfg_inject_tag  = 1'b0;
     assign cfg_inject_pmt  = 1'b0;
     assign cfg_inject_flip = 1'b0;
+    assign cfg_inject_sent = 1'b0;
   end
 
   // ------------------------------------------------------------------------
@@ -327,6 +335,7 @@ module gifu_regs #(
         reg_read_data[1] = cfg_inject_tag;
         reg_read_data[2] = cfg_inject_pmt;
         reg_read_data[3] = cfg_inject_flip;
+        reg_read_data[4] = cfg_inject_sent;
       end
       default: begin
         for (int n = 0; n < COUNTERS; n++) begin

@@ -86,6 +86,8 @@ module gifu_tlb
   logic cfg_inject_flip;
   logic inject_tag_used;
   logic inject_pmt_used;
+  logic cfg_inject_sent;
+  logic inject_sent_used;
   logic tag_error;
 
   logic                  reentry_valid;
@@ -488,6 +490,8 @@ module gifu_tlb
     .inject_tag            (cfg_inject_pmt),
     .inject_flip           (cfg_inject_flip),
     .inject_used           (inject_pmt_used),
+    .inject_sent           (cfg_inject_sent),
+    .inject_sent_used      (inject_sent_used),
     .select_vpn            (select_vpn),
     .select_asid           (select_asid),
     .data_kind             (data_kind),
@@ -735,8 +739,10 @@ module gifu_tlb
     .cfg_inject_tag    (cfg_inject_tag),
     .cfg_inject_pmt    (cfg_inject_pmt),
     .cfg_inject_flip   (cfg_inject_flip),
+    .cfg_inject_sent   (cfg_inject_sent),
     .inject_tag_used   (inject_tag_used),
     .inject_pmt_used   (inject_pmt_used),
+    .inject_sent_used  (inject_sent_used),
     .demap_valid       (demap_valid),
     .demap_kind        (demap_kind),
     .demap_vpn         (demap_vpn),
