@@ -257,10 +257,9 @@ An id is not sent again until the fill for its earlier walk has been
 dispatched. The MMU answers each walk with one fill of the same id, VPN and
 ASID, at any latency and in any order among ids.
 
-In ``base`` a page has at most one walk in flight. In ``ras`` a page can
-have a second walk under another id while the first is in flight, when the
-first walk's entry has been poisoned, since a poisoned entry takes no merge.
-The MMU must accept it, and fills each walk as usual.
+A stale entry takes no merge, so a page can have a second walk under
+another id while the walk of a stale entry is in flight. In ``ras`` the same
+holds for a poisoned entry. The MMU fills each walk as usual.
 
 5.2 Responses
 -------------
