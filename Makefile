@@ -160,6 +160,15 @@ abstracts-cases:
 	  echo "abstracts-cases: $$folder found"; \
 	done
 
+# ---------------------------------------------------------------- parity paths
+# Routed setup slack at SS of the ras parity logic, for the run records.
+.PHONY: parity-paths
+parity-paths: $(BUILD)/pnr/7_final.def
+	PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(BUILD)/pnr/scratch SDC_FILE=constraints/gifu_tlb_func.sdc \
+	  PARITY_ODB=$(BUILD)/pnr/7_final.odb PARITY_SPEF=$(BUILD)/pnr/7_final.spef \
+	  $(PNR) -threads 4 -no_splash -exit flow/parity_paths.tcl > $(BUILD)/pnr/reports/7_final_parity_paths.log 2>&1
+	grep -A9 "^setup slack" $(BUILD)/pnr/reports/7_final_parity_paths.log | tee $(BUILD)/pnr/reports/7_final_parity_paths.rpt
+
 # ---------------------------------------------------------------- reset timing
 # Each domain's reset leaves its synchronizer's pipe flop as a timed path;
 # the script fails if a pipe drives no timed flop or misses.
