@@ -242,6 +242,8 @@ package gifu_tb_agents_pkg;
     longint     due;
     bit         held;
     bit         demapped;
+    bit         poisoned;
+    longint     arrived;
   } walk_t;
 
   typedef struct {
@@ -267,6 +269,7 @@ package gifu_tb_agents_pkg;
     message_t   send_queue[$];
     message_t   in_flight[$];
     longint     demap_done_at[int];
+    longint     demap_sent_at[int];
 
     int         resp_credits      = RESP_CREDITS;
     int         walk_slots_used   = 0;
@@ -283,6 +286,11 @@ package gifu_tb_agents_pkg;
     int         credit_delay_max  = 0;
     int         credit_wait       = 0;
     int         send_gap_percent  = 0;
+    bit         ras_revision      = 1'b0;
+
+    // PMT_SENT injection: marks the walks that may carry it
+    bit         poison_window     = 1'b0;
+    bit         poison_next       = 1'b0;
 
     // statistics since the last clear
     int         walks_seen        = 0;
@@ -497,6 +505,7 @@ package gifu_tb_agents_pkg;
           walk_credits_owed = 0;
           credit_wait       = 0;
           hold_walks        = 1'b0;
+          poison_next       = 1'b0;
         end
         forever begin
           @(posedge vif.core_clk);
@@ -523,10 +532,12 @@ package gifu_tb_agents_pkg;
       if ($isunknown({vif.seen_mmu_walk_id, vif.seen_mmu_walk_vpn, vif.seen_mmu_walk_asid}))
         fail("walk fields unknown");
 
-      // a pending page merges, so a second walk for it needs a demap in between
+      // A pending page merges, so a second walk for it needs a demap in
+      // between. In ras a poisoned SENT entry takes no merge, so its page may
+      // walk again while its walk is out.
       foreach (walks[i])
         if (walks[i].asid == vif.seen_mmu_walk_asid && walks[i].vpn == vif.seen_mmu_walk_vpn &&
-            !walks[i].demapped)
+            !walks[i].demapped && !(ras_revision && walks[i].poisoned))
           fail($sformatf("second walk (id %0d) for page %09h asid %02h while walk id %0d is pending",
                          vif.seen_mmu_walk_id, vif.seen_mmu_walk_vpn, vif.seen_mmu_walk_asid, walks[i].id));
       if (!board.page_waited(vif.seen_mmu_walk_asid, vif.seen_mmu_walk_vpn))
@@ -541,6 +552,13 @@ package gifu_tb_agents_pkg;
       walk.held     = hold_walks;
       walk.due      = now_cycle + random_latency();
       walk.demapped = demap_open_over(walk.asid, walk.vpn);
+      walk.arrived  = now_cycle;
+
+      // Every walk during the ERR_INJECT write, and the first one after it,
+      // may be the one that the injection poisons.
+      walk.poisoned = poison_window || poison_next;
+      if (!poison_window)
+        poison_next = 1'b0;
       walks.push_back(walk);
       walk_log.push_back(walk);
     endfunction
@@ -635,6 +653,7 @@ package gifu_tb_agents_pkg;
                          message.id, message.vpn, message.asid, message.ppn, message.size,
                          message.fault));
         end else begin
+          demap_sent_at[message.seq] = now_cycle;
           table_ref.demap_sent(message.seq, message.kind, message.asid, message.vpn,
                                message.size);
           mark_demapped(message.kind, message.asid, message.vpn, message.size);

@@ -76,6 +76,7 @@ package gifu_tb_pkg;
   localparam logic [31:0] INJECT_TLB_TAG     = 32'h2;
   localparam logic [31:0] INJECT_PMT_TAG     = 32'h4;
   localparam logic [31:0] INJECT_TAG_FLIP    = 32'h8;
+  localparam logic [31:0] INJECT_PMT_SENT    = 32'h10;
 
   localparam int HIT_LATENCY_LIMIT = 8;
   localparam int APB_WAIT_LIMIT    = 16;

@@ -298,6 +298,7 @@ package gifu_tb_tests_pkg;
       tlb_entries     = (id[7:0] >= 8'd48 && id[7:0] <= 8'd64) ? int'(id[7:0]) : 64;
       revision        = int'(id[23:16]);
       ports.ras_revision = revision == 1;
+      mmu.ras_revision   = revision == 1;
     endtask
 
     // An APB demap counts as complete when a STATUS read returns DEMAP_BUSY
@@ -1377,8 +1378,8 @@ package gifu_tb_tests_pkg;
         reg_write(REG_ERR_INJECT, 32'hFFFF_FFFE);
         reg_expect(REG_ERR_INJECT, 32'h0, 32'hFFFF_FFFF, "ERR_INJECT in the base revision");
       end else begin
-        reg_write(REG_ERR_INJECT, 32'hFFFF_FFF0);
-        reg_expect(REG_ERR_INJECT, 32'h0, 32'hFFFF_FFFF, "ERR_INJECT bits above 3 in ras");
+        reg_write(REG_ERR_INJECT, 32'hFFFF_FFE0);
+        reg_expect(REG_ERR_INJECT, 32'h0, 32'hFFFF_FFFF, "ERR_INJECT bits above 4 in ras");
       end
       reg_read(REG_ID, id);
       reg_write(REG_ID, ~id);
@@ -2001,8 +2002,14 @@ package gifu_tb_tests_pkg;
     int ras_space = 2;
     int ras_next  = 0;
 
+    function pt_entry fresh_entry();
+      if (ras_next >= small_pages[ras_space].size())
+        small_pages[ras_space].push_back(add_page(ras_space, SIZE_4K, 1'b0));
+      return small_pages[ras_space][ras_next++];
+    endfunction
+
     function vpn_t fresh_page();
-      return small_pages[ras_space][ras_next++].base;
+      return fresh_entry().base;
     endfunction
 
     // a 4 KB page whose neighbour (VPN bit 0 inverted) is not mapped yet
@@ -2017,9 +2024,15 @@ package gifu_tb_tests_pkg;
     endfunction
 
     task inject(logic [31:0] bits);
-      if ((bits & (INJECT_TLB_TAG | INJECT_PMT_TAG)) != '0)
+      bit at_send = revision != 0 && (bits & INJECT_PMT_SENT) != '0;
+      if ((bits & (INJECT_TLB_TAG | INJECT_PMT_TAG | INJECT_PMT_SENT)) != '0)
         ports.tag_armed = 1'b1;
+      if (at_send) begin
+        mmu.poison_window = 1'b1;
+        mmu.poison_next   = 1'b1;
+      end
       reg_write(REG_ERR_INJECT, bits);
+      mmu.poison_window = 1'b0;
     endtask
 
     // counters of one step; -1 leaves a counter unchecked
@@ -2082,15 +2095,17 @@ package gifu_tb_tests_pkg;
 
       if (revision != 0)
         fail($sformatf("ID.REVISION reads %0d in the base testbench path", revision));
-      inject(32'hE);
-      reg_expect(REG_ERR_INJECT, 32'h0, 32'hFFFF_FFFF, "base: ERR_INJECT bits 1 to 3");
-      inject(32'hF);
+      inject(32'h1E);
+      reg_expect(REG_ERR_INJECT, 32'h0, 32'hFFFF_FFFF, "base: ERR_INJECT bits 1 to 4");
+      inject(32'h10);
+      reg_expect(REG_ERR_INJECT, 32'h0, 32'hFFFF_FFFF, "base: ERR_INJECT bit 4");
+      inject(32'h1F);
       reg_expect(REG_ERR_INJECT, 32'h1, 32'hFFFF_FFFF, "base: ERR_INJECT bit 0 only");
       reg_write(REG_ERR_INJECT, 32'h0);
 
       // a written tag injection changes nothing
       counters_clear();
-      inject(INJECT_TLB_TAG | INJECT_PMT_TAG | INJECT_TAG_FLIP);
+      inject(INJECT_TLB_TAG | INJECT_PMT_TAG | INJECT_PMT_SENT | INJECT_TAG_FLIP);
       send_page(asid, page);
       send_page(asid, page);
       quiesce("base: tag injection");
@@ -2107,10 +2122,10 @@ package gifu_tb_tests_pkg;
       reg_read(REG_ID, id);
       if (id[23:16] != 8'd1)
         fail($sformatf("ras: ID.REVISION reads %0d", id[23:16]));
-      reg_write(REG_ERR_INJECT, 32'hFFFF_FFF0);
-      reg_expect(REG_ERR_INJECT, 32'h0, 32'hFFFF_FFFF, "ras: ERR_INJECT bits above 3");
+      reg_write(REG_ERR_INJECT, 32'hFFFF_FFE0);
+      reg_expect(REG_ERR_INJECT, 32'h0, 32'hFFFF_FFFF, "ras: ERR_INJECT bits above 4");
       reg_write(REG_ERR_INJECT, 32'hFFFF_FFFF);
-      reg_expect(REG_ERR_INJECT, 32'hF, 32'hFFFF_FFFF, "ras: ERR_INJECT bits 0 to 3");
+      reg_expect(REG_ERR_INJECT, 32'h1F, 32'hFFFF_FFFF, "ras: ERR_INJECT bits 0 to 4");
       reg_write(REG_ERR_INJECT, 32'h0);
       reg_expect(REG_ERR_INJECT, 32'h0, 32'hFFFF_FFFF, "ras: ERR_INJECT cleared");
     endtask
@@ -2595,6 +2610,232 @@ package gifu_tb_tests_pkg;
       end
     endtask
 
+    // ------------------------------------------------------------ SENT entries
+    // Every walk credit is held by a filler page, so the target's entry waits
+    // with its merged requests until release_one() returns a credit.
+    task park_target(logic [7:0] asid, vpn_t page, int requests, string step);
+      mmu.hold_walks = 1'b1;
+      for (int i = 0; i < WALK_CREDITS; i++)
+        send_page(asid, fresh_page());
+      wait_held(WALK_CREDITS, step);
+      for (int i = 0; i < requests; i++)
+        send_page(asid, page);
+      wait_accepted();
+      cycles(20);
+    endtask
+
+    // The target's walk (entry 4) leaves with a tag error while three
+    // requests wait on it. Its fill is taken by id alone and installs
+    // nothing, and the three wake, miss and walk again. With TAG_FLIP = 0 a
+    // fourth request arrives while the walk is out, takes no merge and walks
+    // the same page a second time.
+    task ras_pmt_sent(bit flip);
+      string      step = $sformatf("PMT error at send, TAG_FLIP=%0d", flip);
+      logic [7:0] asid = asids[ras_space];
+      vpn_t       page = fresh_page();
+      logic [3:0] id;
+
+      ras_restart(step);
+      park_target(asid, page, 3, step);
+      counts_expect({step, ", parked"}, '{CNT_ALLOCATIONS: 5, CNT_MERGES: 2, CNT_WALKS: 4,
+                                          default: -1});
+      inject(INJECT_PMT_SENT | (flip ? INJECT_TAG_FLIP : 32'h0));
+      reg_expect(REG_ERR_INJECT, INJECT_PMT_SENT, INJECT_PMT_SENT, {step, ", PMT_SENT armed"});
+      mmu.release_one();
+      wait_held(WALK_CREDITS, step);
+      cycles(40);
+      if (!mmu.find_walk(asid, page, id) || id != 4'd4)
+        fail($sformatf("%s: walk ids %s, expected the page's walk with id 4", step,
+                       mmu.walk_ids()));
+      reg_expect(REG_ERR_INJECT, 32'h0, INJECT_PMT_SENT, {step, ", PMT_SENT after its walk"});
+      counts_expect({step, ", walk out"}, '{CNT_PARITY_ERRORS: 1, CNT_WALKS: 5, CNT_FILLS: 1,
+                                            CNT_FILL_ERRORS: 0, default: -1});
+      status_expect({step, ", walk out"}, 1'b1);
+
+      if (!flip) begin
+        send_page(asid, page);
+        wait_accepted();
+        cycles(20);
+        mmu.release_one();
+        wait_held(WALK_CREDITS, step);
+        cycles(20);
+        if (mmu.walks_of(asid, page) != 2)
+          fail($sformatf("%s: %0d walks for the page with its poisoned walk out, expected 2",
+                         step, mmu.walks_of(asid, page)));
+        counts_expect({step, ", second walk"}, '{CNT_ALLOCATIONS: 6, CNT_MERGES: 2,
+                                                 CNT_WALKS: 6, default: -1});
+      end
+
+      // the walk's own answer, which carries the true tag
+      void'(mmu.answer_now(asid, page));
+      cycles(60);
+      counts_expect({step, ", fill by id"}, '{CNT_FILLS: flip ? 2 : 3, CNT_FILL_ERRORS: 0,
+                                             CNT_PARITY_ERRORS: 1, CNT_MERGES: flip ? 2 : 5,
+                                             default: -1});
+      mmu.release_walks(1'b0);
+      quiesce(step);
+      if (flip)
+        counts_expect(step, '{CNT_REQUESTS: 7, CNT_LOOKUPS: 17, CNT_HITS: 7,
+                              CNT_ALLOCATIONS: 6, CNT_MERGES: 4, CNT_WALKS: 6, CNT_FILLS: 6,
+                              CNT_MULTI_HITS: 0, CNT_PARITY_ERRORS: 1, CNT_FILL_ERRORS: 0,
+                              CNT_REPLAYS: 10, CNT_TRANSFERS: 7, default: -1});
+      else
+        counts_expect(step, '{CNT_REQUESTS: 8, CNT_LOOKUPS: 19, CNT_HITS: 8,
+                              CNT_ALLOCATIONS: 6, CNT_MERGES: 5, CNT_WALKS: 6, CNT_FILLS: 6,
+                              CNT_MULTI_HITS: 0, CNT_PARITY_ERRORS: 1, CNT_FILL_ERRORS: 0,
+                              CNT_REPLAYS: 11, CNT_TRANSFERS: 8, default: -1});
+      walk_ids_expect(step, "0 1 2 3 4 0");
+      status_expect(step, 1'b1);
+
+      // entry 4 stays disabled, the page is resident
+      send_page(asid, page);
+      quiesce(step);
+      counts_expect({step, ", next hit"}, '{CNT_WALKS: 6, CNT_PARITY_ERRORS: 1, default: -1});
+      credits_expect(step);
+      if (mmu.walks_with_id(4) != 1)
+        fail($sformatf("%s: poisoned PMT entry 4 allocated again (walk ids %s)", step,
+                       mmu.walk_ids()));
+    endtask
+
+    // A fill with entry 4's id and a fresh PPN, swept across the credit that
+    // lets entry 4's walk leave with a tag error. Ahead of the send the entry
+    // is WAIT and the fill is a fill error. From the cycle in which the error
+    // is found it is taken by id alone, installs nothing and wakes the
+    // slots, and the walk's own answer is then the fill error. The error
+    // counts once either way.
+    task ras_pmt_sent_fill_sweep();
+      logic [7:0] asid = asids[ras_space];
+      int         ahead = 0;
+      int         behind = 0;
+      int         offset;
+      string      step;
+      vpn_t       page;
+      int         fills;
+      int         fill_errors;
+      int         page_walks;
+
+      // The sides are judged in the last round, because the simulator
+      // folded these counts to their initial values after the loop.
+      for (int round = 0; round < 11; round++) begin
+        offset = round - 2;
+        step = $sformatf("PMT error at send against a fill by id, offset %0d", offset);
+        page = fresh_page();
+        ras_restart(step);
+        park_target(asid, page, 2, step);
+        inject(INJECT_PMT_SENT | ((offset % 2 != 0) ? INJECT_TAG_FLIP : 32'h0));
+        if (offset < 0) begin
+          mmu.bad_fill(4'd4, page, asid, random_ppn(), SIZE_4K, 1'b0);
+          cycles(-offset);
+        end
+        mmu.release_one();
+        if (offset >= 0) begin
+          cycles(offset);
+          mmu.bad_fill(4'd4, page, asid, random_ppn(), SIZE_4K, 1'b0);
+        end
+        wait_held(WALK_CREDITS, step);
+        cycles(60);
+        counter_read(CNT_FILLS, fills);
+        counter_read(CNT_FILL_ERRORS, fill_errors);
+        if (fills == 1 && fill_errors == 1) begin
+          if (behind != 0)
+            fail($sformatf("%s: fill error on the WAIT entry after a later offset found it SENT",
+                           step));
+          ahead++;
+        end else if (fills == 2 && fill_errors == 0)
+          behind++;
+        else
+          fail($sformatf("%s: FILLS %0d and FILL_ERRORS %0d with the walk out, expected 1 and 1 or 2 and 0",
+                         step, fills, fill_errors));
+        counts_expect({step, ", walk out"}, '{CNT_PARITY_ERRORS: 1, CNT_WALKS: 5, default: -1});
+
+        mmu.release_walks(1'b0);
+        quiesce(step);
+        counts_expect(step, '{CNT_PARITY_ERRORS: 1, CNT_FILL_ERRORS: 1, CNT_FILLS: mmu.fills_sent,
+                              CNT_WALKS: mmu.walks_seen, CNT_MULTI_HITS: 0, default: -1});
+        status_expect(step, 1'b1);
+        page_walks = mmu.walks_of(asid, page);
+        if (page_walks != 2 || mmu.walks_with_id(4) != 1)
+          fail($sformatf("%s: walk ids %s, expected two walks for the page and one with id 4",
+                         step, mmu.walk_ids()));
+        if (round == 10) begin
+          $display("fill sweep at send: fill ahead of the error at %0d offsets, at or behind it at %0d",
+                   ahead, behind);
+          if (ahead == 0 || behind == 0)
+            fail("fill sweep at send: the fill did not fall on both sides of the error");
+        end
+      end
+    endtask
+
+    // A page demap of the target, with the page remapped, swept across the
+    // send of its poisoned walk. Ahead of the send the WAIT entry is left
+    // alone. At or behind it the entry is marked stale as well as poisoned.
+    // Either way the walk's fill is taken by id alone and installs nothing,
+    // and the slots walk again and get the new mapping.
+    task ras_pmt_sent_demap_sweep();
+      logic [7:0] asid = asids[ras_space];
+      int         ahead = 0;
+      int         behind = 0;
+      int         offset;
+      string      step;
+      pt_entry    target;
+      int         seq;
+      longint     walk_arrived;
+      int         page_walks;
+
+      // judged in the last round, as in the fill sweep
+      for (int round = 0; round < 11; round++) begin
+        offset       = round - 4;
+        step         = $sformatf("PMT error at send against a demap, offset %0d", offset);
+        target       = fresh_entry();
+        walk_arrived = -1;
+        ras_restart(step);
+        park_target(asid, target.base, 2, step);
+        inject(INJECT_PMT_SENT | ((offset % 2 == 0) ? INJECT_TAG_FLIP : 32'h0));
+        if (offset < 0) begin
+          table_ref.remap(target, random_ppn(), 1'b0);
+          seq = mmu.demap(KIND_DEMAP_PAGE, asid, target.base, SIZE_4K);
+          cycles(-offset);
+        end
+        mmu.release_one();
+        if (offset >= 0) begin
+          cycles(offset);
+          table_ref.remap(target, random_ppn(), 1'b0);
+          seq = mmu.demap(KIND_DEMAP_PAGE, asid, target.base, SIZE_4K);
+        end
+        wait_held(WALK_CREDITS, step);
+        wait_demap(seq, step);
+        foreach (mmu.walk_log[i])
+          if (mmu.walk_log[i].asid == asid && mmu.walk_log[i].vpn == target.base)
+            walk_arrived = mmu.walk_log[i].arrived;
+        if (mmu.demap_sent_at[seq] < walk_arrived)
+          ahead++;
+        else
+          behind++;
+
+        void'(mmu.answer_now(asid, target.base));
+        cycles(60);
+        counts_expect({step, ", fill by id"}, '{CNT_FILLS: 2, CNT_FILL_ERRORS: 0,
+                                               CNT_PARITY_ERRORS: 1, CNT_DEMAPS: 1,
+                                               default: -1});
+        mmu.release_walks(1'b0);
+        quiesce(step);
+        counts_expect(step, '{CNT_PARITY_ERRORS: 1, CNT_FILL_ERRORS: 0, CNT_DEMAPS: 1,
+                              CNT_FILLS: mmu.fills_sent, CNT_WALKS: mmu.walks_seen,
+                              CNT_MULTI_HITS: 0, default: -1});
+        status_expect(step, 1'b1);
+        page_walks = mmu.walks_of(asid, target.base);
+        if (page_walks != 2 || mmu.walks_with_id(4) != 1)
+          fail($sformatf("%s: walk ids %s, expected two walks for the page and one with id 4",
+                         step, mmu.walk_ids()));
+        if (round == 10) begin
+          $display("demap sweep at send: demap ahead of the walk at %0d offsets, behind it at %0d",
+                   ahead, behind);
+          if (ahead == 0 || behind == 0)
+            fail("demap sweep at send: the demap did not fall on both sides of the walk");
+        end
+      end
+    endtask
+
     // ------------------------------------------------------------ multi-hit
     // A page V is installed with the tag of V' = V ^ 1. The page table then
     // maps V's 64 KB region as one page, and the demap of V leaves the bad
@@ -2868,6 +3109,10 @@ package gifu_tb_tests_pkg;
       ras_fill_search();
       ras_demap();
       ras_pmt_sweep();
+      ras_pmt_sent(1'b1);
+      ras_pmt_sent(1'b0);
+      ras_pmt_sent_fill_sweep();
+      ras_pmt_sent_demap_sweep();
       ras_multi_hit();
       ras_lowest_entries();
       ras_traffic(12000, pool);
