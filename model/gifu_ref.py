@@ -18,12 +18,17 @@ CTRL, STATUS, DEMAP_VPN, DEMAP_CMD, ERR_INJECT, ID = 0x000, 0x004, 0x008, 0x00C,
 COUNTER_BASE, COUNTERS = 0x040, 13
 REQUESTS, WALKS, FILLS, DEMAPS, MULTI_HITS, FILL_ERRORS, TRANSFERS = 0, 5, 6, 7, 8, 10, 12
 DEMAP_CMD_FIELDS = 0x0303FF0F
-INJECT_FIELDS = {0: 0x1, 1: 0xF}
-INJECT_TAG = 0x6
+INJECT_FIELDS = {0: 0x1, 1: 0x1F}
+INJECT_TAG = 0x16
+INJECT_PMT_SENT = 0x10
 RAS_ERROR = 0x4
 
 # A counter event reaches the register a few cycles after the port shows it.
 COUNTER_SLACK = 4
+
+# A fill sent this many cycles before its id's walk leaves may still find
+# the entry SENT.
+FILL_RACE = 8
 
 OPEN = None
 
@@ -158,8 +163,11 @@ class Model:
         self.demaps_apb = {}
         self.open_demaps = {}
         self.events = {name: [] for name in ("request", "transfer", "walk", "fill_sent",
-                                              "fill_error_sent", "demap_sent", "fill_done",
-                                              "fill_error_done", "demap_done")}
+                                              "fill_error_sent", "fill_either_sent",
+                                              "demap_sent", "fill_done", "fill_error_done",
+                                              "fill_either_done", "demap_done")}
+        self.sent_injections = []
+        self.error_fills = []
         self.clears = {n: (0, 0) for n in range(COUNTERS)}
         self.registers = {CTRL: 0x1, DEMAP_VPN: 0x0, DEMAP_CMD: 0x0}
         self.demap_busy = False
@@ -189,6 +197,10 @@ class Model:
         self.demap_busy = False
         self.last_core_reset = cycle
         self.ras_since = None
+        self.error_fills.clear()
+        for window in self.sent_injections:
+            if window[0] <= cycle:
+                window[2] = True
         for n in range(COUNTERS):
             self.clears[n] = (cycle, cycle + 8)
 
@@ -274,8 +286,10 @@ class Model:
             self.fail(cycle, f"walk id {walk_id} reused while outstanding")
         if self.walks_unanswered - self.walk_credits_back >= WALK_CREDITS:
             self.fail(cycle, f"walk id {walk_id} without a walk credit")
+        # a poisoned SENT entry takes no merge, so its page may walk again
         for other_id, other in self.walks.items():
-            if other["asid"] == asid and other["vpn"] == vpn and not other["demapped"]:
+            if other["asid"] == asid and other["vpn"] == vpn and not other["demapped"] and \
+                    not other["poisoned"]:
                 self.fail(cycle, f"second walk for page {vpn:09x} asid {asid:02x} while walk "
                                  f"{other_id} is pending")
         if not self.page_waited(asid, vpn):
@@ -283,8 +297,33 @@ class Model:
         # a demap still open when the walk arrives may execute while it is out
         demapped = any(demap_covers(kind, d_asid, d_vpn, d_size, asid, vpn, 0)
                        for kind, d_asid, d_vpn, d_size in self.open_demaps.values())
-        self.walks[walk_id] = {"vpn": vpn, "asid": asid, "demapped": demapped}
+        # An error fill with this id sent just before may have found the
+        # entry SENT, and then this walk's own fill is the fill error.
+        raced = False
+        for fill in self.error_fills:
+            if fill["id"] == walk_id and cycle - fill["cycle"] <= FILL_RACE and \
+                    fill["message"][1] is False:
+                self.events["fill_error_sent"].remove(fill["cycle"])
+                self.events["fill_either_sent"].append(fill["cycle"])
+                fill["message"][1] = "either"
+                raced = True
+        self.walks[walk_id] = {"vpn": vpn, "asid": asid, "demapped": demapped,
+                               "poisoned": self.poisoned(cycle), "raced": raced}
         self.walks_unanswered += 1
+
+    # Each walk during a PMT_SENT write, and the first one after it, may be
+    # the one that the injection poisons.
+    def poisoned(self, cycle):
+        if self.revision != 1:
+            return False
+        found = False
+        for window in self.sent_injections:
+            if window[0] <= cycle <= window[1]:
+                found = True
+            elif window[1] < cycle and not window[2]:
+                window[2] = True
+                found = True
+        return found
 
     def fill(self, cycle, fields):
         walk_id = int(fields["id"])
@@ -292,11 +331,21 @@ class Model:
         asid = int(fields["asid"], 16)
         size = int(fields["size"])
         walk = self.walks.get(walk_id)
-        good = walk is not None and walk["vpn"] == vpn and walk["asid"] == asid and size != 3
+        good = walk is not None and (walk["poisoned"] or
+                                     (walk["vpn"] == vpn and walk["asid"] == asid and size != 3))
         if good:
             del self.walks[walk_id]
-        self.events["fill_sent" if good else "fill_error_sent"].append(cycle)
-        self.send_message(cycle, ("fill", good))
+        message = ["fill", good]
+        if good and walk["raced"]:
+            message[1] = "either"
+            self.events["fill_either_sent"].append(cycle)
+        else:
+            self.events["fill_sent" if good else "fill_error_sent"].append(cycle)
+        if not good:
+            self.error_fills = [fill for fill in self.error_fills
+                                if cycle - fill["cycle"] <= FILL_RACE]
+            self.error_fills.append({"cycle": cycle, "id": walk_id, "message": message})
+        self.send_message(cycle, message)
 
     def send_message(self, cycle, message):
         self.link_messages.append(message)
@@ -328,7 +377,8 @@ class Model:
         if head[0] != message[0] or (head[0] == "demap" and head[1] != message[1]):
             self.fail(cycle, f"credit for {message} but the oldest response is {head}")
         if head[0] == "fill":
-            self.events["fill_done" if head[1] else "fill_error_done"].append(cycle)
+            outcome = {True: "fill_done", False: "fill_error_done", "either": "fill_either_done"}
+            self.events[outcome[head[1]]].append(cycle)
         else:
             self.events["demap_done"].append(cycle)
 
@@ -400,10 +450,13 @@ class Model:
         if index == WALKS:
             return self.count("walk", low_from, low_to), self.count("walk", high_from, high_to)
         if index == FILLS:
-            return self.count("fill_done", low_from, low_to), self.count("fill_sent", high_from, high_to)
+            return (self.count("fill_done", low_from, low_to),
+                    self.count("fill_sent", high_from, high_to) +
+                    self.count("fill_either_sent", high_from, high_to))
         if index == FILL_ERRORS:
             return (self.count("fill_error_done", low_from, low_to),
-                    self.count("fill_error_sent", high_from, high_to))
+                    self.count("fill_error_sent", high_from, high_to) +
+                    self.count("fill_either_sent", high_from, high_to))
         if index == DEMAPS:
             return self.count("demap_done", low_from, low_to), self.count("demap_sent", high_from, high_to)
         if index == MULTI_HITS:
@@ -491,6 +544,8 @@ class Model:
                 if int(fields["addr"], 16) == ERR_INJECT and fields.get("err") == "0" and \
                         int(fields["data"], 16) & INJECT_TAG:
                     self.tag_injections.append(int(fields["start"]))
+                    if int(fields["data"], 16) & INJECT_PMT_SENT:
+                        self.sent_injections.append([int(fields["start"]), int(match.group(1)), False])
         self.mode_changes.sort()
         for number, line in enumerate(text.splitlines(), 1):
             match = self.LINE.match(line)
