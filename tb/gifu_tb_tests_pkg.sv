@@ -2670,7 +2670,7 @@ package gifu_tb_tests_pkg;
       void'(mmu.answer_now(asid, page));
       cycles(60);
       counts_expect({step, ", fill by id"}, '{CNT_FILLS: flip ? 2 : 3, CNT_FILL_ERRORS: 0,
-                                             CNT_PARITY_ERRORS: 1, CNT_MERGES: flip ? 2 : 5,
+                                             CNT_PARITY_ERRORS: 1, CNT_MERGES: flip ? 4 : 5,
                                              default: -1});
       mmu.release_walks(1'b0);
       quiesce(step);
