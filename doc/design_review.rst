@@ -6,8 +6,10 @@ The architecture of Gifu-TLB was reviewed before design work by working
 concrete cases through it, and the behaviour settled afterwards was reviewed
 a second time. The table below keeps each fault shown, with its failing case,
 severity, fix and the testbench run or flow run that covers it. Rows R1 to
-R11 come from the first review, rows A1 to A5 from the second, and rows F1
-to F3 from the protocol models ("Gifu-TLB protocol models", section 6). The
+R11 come from the first review, rows A1 to A5 from the second, rows F1
+to F3 from the protocol models ("Gifu-TLB protocol models", section 6), and
+rows D1 to D5 from the review of the final RTL drop ("Gifu-TLB
+specification", section 12). The
 testbench runs are those of "Gifu-TLB specification", section 13.3.
 
 .. list-table::
@@ -239,3 +241,67 @@ testbench runs are those of "Gifu-TLB specification", section 13.3.
        synchronizer takes a cycle more.
      - testbench run ``test=reset`` and the link protocol model
      - covered, passing
+   * - D1
+     - Entry 7 maps (ASID 3, VPN X) to page A. A demap clears VALID[7] and
+       leaves tag and parity. After the demap completes and page A is
+       reused, an upset sets VALID[7] again and the next lookup of (3, X)
+       hits with good parity and returns page A. In the PMT an upset that
+       clears a SENT entry's stale bit lets a demapped fill install.
+     - high
+     - The micro-TLB parity covers VALID and is inverted with VALID at every
+       invalidation. The PMT state, stale and poisoned bits have their own
+       parity bit, written at each change and checked every cycle.
+     - testbench run ``test=ras`` (tag errors by parity bit and by flipped
+       VPN bit, demap and fill sweeps). Upsets of VALID and of the PMT state
+       cannot be injected from the ports and are not tested.
+     - fixed, covered, passing
+   * - D2
+     - A miss on (ASID 3, page P) allocates entry 4, which waits for a walk
+       credit. An upset turns its ASID into 2. A later miss poisons it, the
+       credit returns and the walk goes out with ASID 2, so the MMU walks
+       another address space. Without a merge attempt nothing detects it.
+     - high
+     - PMT entries are checked every cycle, not only on a match. A poisoned
+       WAIT entry at the head of the walk queue is dropped without a walk,
+       freed, and its slots are woken as by a fill.
+     - testbench run ``test=ras`` (an error injected at allocation with
+       every walk credit in use: no walk is sent, the slots finish, the
+       credits stay full)
+     - fixed, covered, passing
+   * - D3
+     - Entry 0's parity flop is stuck at 0. A miss allocates entry 0, the
+       fill finds bad parity, frees entry 0 and wakes the slot, which misses
+       and allocates entry 0 again, for ever. The micro-TLB does the same
+       when the bad entry is the victim of a full table.
+     - medium
+     - Each micro-TLB and PMT entry has a disable bit, set by a tag parity
+       error and cleared by a core reset. Allocation and victim choice skip
+       disabled entries, and a disabled micro-TLB entry never matches.
+     - testbench run ``test=ras`` (repeated errors on the lowest PMT
+       entries give walk ids 1 to 15 without the bad ones, all 16 disabled
+       leave hits passing, a core reset clears them). A stuck flop cannot be
+       made from the ports.
+     - fixed, covered, passing
+   * - D4
+     - PMT keys are not reset, so a FREE entry's parity is random after reset
+       and unknown in four-state simulation. A fill with the id of a FREE
+       entry, a fill error, is then accepted by id alone or turns unknown.
+     - medium
+     - Only a SENT entry accepts a fill by id alone, and every PMT parity
+       check is gated by the entry's state (not FREE).
+     - testbench run ``test=ras`` (fills with the id of a FREE, a WAIT and a
+       FILLED entry are fill errors, in both revisions), and the four-state
+       runs of the simulator on ``ras``
+     - fixed, covered, passing
+   * - D5
+     - Two pages of one pass hit a 2 MB entry with an injected tag error and
+       then meet PMT entries that carry errors too. Four or five events
+       happen in one cycle and PARITY_ERRORS counts two.
+     - low
+     - "Gifu-TLB interface", section 8, settles what is counted: every event
+       of a cycle, a micro-TLB entry once however many ports see it, a PMT
+       entry once when poisoned. The counter adds the cycle's sum.
+     - testbench run ``test=ras`` (a 2 MB entry with a tag error and two
+       PMT entries poisoned in one cycle count 3; one bad entry seen by both
+       ports counts once, two count twice)
+     - fixed, covered, passing
