@@ -11,10 +11,11 @@
 # interface up: insertion delay (mean, least and most arrival) and the
 # spread about the mean. It fails when
 #   - a port has no port register by that rule,
-#   - a port register lies further than PORT_MAX_UM from its pin,
+#   - a port register lies further than PORT_MAX_UM from its pin, or, where
+#     several ports reach it, from the nearest of their pins,
 #   - an arrival is further than PORT_MAX_SPREAD_PS from its interface's mean.
 # The clock and reset pins, the scan ports and test_mode (held constant in
-# the functional mode) and the constant ras_error output are left out. So is
+# the functional mode) and the ras_error status output are left out. So is
 # the APB interface: as an APB3 slave it decodes the address and answers
 # within the access, from logic (enable muxes on the written registers, the
 # read-data multiplexer, pready and pslverr), and the specification places
@@ -185,6 +186,7 @@ set skipped {apb_clk apb_rst_n core_clk core_rst_n scan_en test_mode ras_error}
 set rows {}
 set failures 0
 set arrivals [dict create]
+set distances [dict create]
 
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -223,11 +225,19 @@ foreach bterm [$block getBTerms] {
     set arrival  [clock_arrival $register]
     dict lappend arrivals $interface [list $name [get_full_name $register] $arrival]
     lappend rows [format "%s\t%s\t%s\t%.2f\t%.1f" $interface $name [get_full_name $register] $distance $arrival]
-    if {$distance > $max_um} {
-      puts [format "FAIL  %s: port register %s lies %.1f um from the pin (at most %s)" \
-              $name [get_full_name $register] $distance $max_um]
-      incr failures
-    }
+    dict lappend distances [get_full_name $register] [list $distance $name]
+  }
+}
+
+# A register that several inputs reach (a lane's valid bit from req_valid and
+# its mask bit) can lie beside only one of their pins: it is held to the
+# nearest.
+dict for {register entries} $distances {
+  lassign [lindex [lsort -real -index 0 $entries] 0] distance name
+  if {$distance > $max_um} {
+    puts [format "FAIL  %s: port register %s lies %.1f um from the pin (at most %s)" \
+            $name $register $distance $max_um]
+    incr failures
   }
 }
 

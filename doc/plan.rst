@@ -852,7 +852,9 @@ where there is none, those it first reaches through up to three levels of
 logic (an input or hold multiplexer) if there are at most 24; for an output,
 the register that drives it through buffers and inverters. The own check of
 the routed layout (``make port-registers``) holds each to 10 um of its pin,
-which includes the 2.16 um between die and core edge. The APB interface, an
+which includes the 2.16 um between die and core edge. A register that
+several inputs reach (a lane's valid bit, from ``req_valid`` and the lane's
+mask bit) is held to the nearest of their pins. The APB interface, an
 APB3 slave that decodes and answers within the access from logic, has no
 register at its pins and is left to the placer.
 Their clock arrival is held within the sign-off bound of their interface's
