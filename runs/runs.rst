@@ -2,7 +2,8 @@
 Gifu-TLB runs
 =============
 
-Each run that decided something is listed below, newest last. Timing is the
+Each run that decided something is listed below, newest last. Runs of the
+``ras`` revision are marked, and the others are of ``base``. Timing is the
 setup slack at SS with 5% derates and 32 ps uncertainty, from the constraints
 of the functional mode; before the clock tree the clocks are ideal and hold
 is not judged. Areas are standard-cell area without taps, fill or macros,
@@ -100,3 +101,14 @@ macros (4,226 um2) and taps (180 um2) counted in.
      - 70,691 (size check)
      - 13,859 (sign-off)
      - r07_signoff_base.rst
+   * - r08 (ras)
+     - 7c9d631
+     - routed, own checks, frozen check
+     - +68
+     - 0
+     - +10.4 (FF)
+     - 1 edge
+     - 0 (router)
+     - 75,118 (size check)
+     - 18,901 final
+     - r08_ras_layout.rst
