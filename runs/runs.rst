@@ -110,5 +110,5 @@ macros (4,226 um2) and taps (180 um2) counted in.
      - 1 edge
      - 0 (router)
      - 75,118 (size check)
-     - 18,901 final
+     - 14,495 final
      - r08_ras_layout.rst
