@@ -180,31 +180,35 @@ reset-paths: $(BUILD)/pnr/4_place.def
 	@tail -3 $(BUILD)/pnr/reports/4_place_reset_paths.rpt
 
 # ---------------------------------------------------------------- CI
-# The test command of the README: for each revision, side by side, the
-# function checks, the flow to placement, equivalence, the early sign-off
-# and the floorplan check; then once the proof of mutant 91 and the
-# abstracts check on its bad inputs.
-.PHONY: ci ci-steps ci-revision
+# The test command of the README. The flow of each revision (synthesis,
+# placement, equivalence, the early sign-off, the floorplan, scan and reset
+# checks) runs in the background while the function checks of the command
+# run in the foreground, one revision after the other, since two function
+# runs side by side were seen to fail on their own build files under load.
+# Then, once, the proof of mutant 91 and the abstracts check on its bad
+# inputs.
+.PHONY: ci ci-flow
 ci:
 	@mkdir -p build
 	@status=0; pids=""; \
 	for revision in $(REVISIONS); do \
-	  $(MAKE) REVISION=$$revision ci-revision > build/ci-$$revision.log 2>&1 & \
+	  $(MAKE) REVISION=$$revision ci-flow > build/ci-flow-$$revision.log 2>&1 & \
 	  pids="$$pids $$!"; \
+	done; \
+	for revision in $(REVISIONS); do \
+	  $(MAKE) REVISION=$$revision signoff-function || status=1; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for revision in $(REVISIONS); do \
-	  echo "==== $$revision"; tail -40 build/ci-$$revision.log; \
-	  grep -E "^SIGNOFF (PASS|PARTIAL|OPEN|FAIL|ERROR)" build/ci-$$revision.log || true; \
+	  echo "==== flow of $$revision"; tail -30 build/ci-flow-$$revision.log; \
 	done; \
 	$(MAKE) mutant91 abstracts-cases || status=1; \
 	echo "ci: $$( [ $$status = 0 ] && echo passed || echo FAILED )"; \
 	exit $$status
 
-ci-revision:
-	$(MAKE) -j 3 ci-steps
-
-ci-steps: lint signoff-function place equivalence signoff-early check-placed scan-chains reset-paths
+ci-flow:
+	$(MAKE) place
+	$(MAKE) -j 3 lint equivalence signoff-early check-placed scan-chains reset-paths
 
 .PHONY: help
 help:
