@@ -1,9 +1,10 @@
 # ----------------------------------------------------------------------------
 # hold_timing.tcl  Hold paths behind the hold buffers, with and without
 # ----------------------------------------------------------------------------
-# Reads a routed DEF at SS and FF in one mode and times hold at the pins
-# listed in HOLD_PINS three times: on the extracted SPEF, with the nets of
-# the hold buffers estimated, and with every hold buffer taken out.
+# The clock tree keeps its extracted parasitics in every pass, and only the
+# nets that the hold buffers touch are estimated from placement. A placement
+# estimate of the whole tree reads over 150 ps more latency at SS than its
+# extraction.
 
 set platform $::env(PLATFORM_DIR)
 set lib_dir  $platform/lib/NLDM
@@ -71,8 +72,8 @@ proc hold_cells_on {path} {
   return $count
 }
 
-# The launch clock arrival follows from the skew that the timer reports,
-# which counts the uncertainty and the reconvergence credit in.
+# The timer's skew counts the uncertainty and the reconvergence credit in.
+# The report works the launch clock arrival out of it with the other values.
 proc write_path {channel pass corner leaf path_end} {
   set path  [$path_end path]
   set start [[$path start_path] pin]
