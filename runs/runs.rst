@@ -100,3 +100,14 @@ macros (4,226 um2) and taps (180 um2) counted in.
      - 70,691 (size check)
      - 13,859 (sign-off)
      - r07_signoff_base.rst
+   * - r08
+     - ac94da3 with runs/hold/stitch_by_clock.patch
+     - global route, repaired (trial)
+     - +104
+     - 0
+     - +10.0 (FF, estimates)
+     - 0 edges at global route
+     - not routed
+     - 70,712 synth., 86,977 placed
+     - 13,476 after global route
+     - r08_hold_buffers.rst
