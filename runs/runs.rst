@@ -123,3 +123,14 @@ macros (4,226 um2) and taps (180 um2) counted in.
      - 70,712 synth., 86,977 placed
      - 13,476 after global route
      - r09_hold_buffers.rst
+   * - r10
+     - 43801f2
+     - whole sign-off, SIGNOFF PASS
+     - +113
+     - 0
+     - +10.4 (FF)
+     - as r06
+     - 0 (sign-off)
+     - 70,691 (size check)
+     - 13,859 (sign-off)
+     - r10_signoff_base_ras_tree.rst
