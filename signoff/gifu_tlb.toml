@@ -5,6 +5,11 @@ include = ["signoff/gifu_tlb.limits.toml", "signoff/gifu_tlb_power.toml",
            "signoff/gifu_tlb_$revision.toml"]
 name    = "gifu_tlb-$revision"
 
+# The timing audit of the func mode at SS, one thread, took 63 minutes for
+# base (r10) and was stopped at the default 60 minutes for ras under load
+# (r11), so every time-out is doubled.
+patience = 6
+
 [vars]
 revision = "base"
 
