@@ -214,9 +214,9 @@ testbench runs are those of "Gifu-TLB specification", section 13.3.
      - A demap marks a matching FILLED entry stale, as it does a SENT one.
        A stale entry gives no data and takes no merge, and its fill frees
        it in S5 as usual.
-     - covered by run ``test=demap``, and the pipeline and link protocol
+     - testbench run ``test=hazards``, and the pipeline and link protocol
        models
-     - test written
+     - covered, passing, and failed by a planted fault
    * - F2
      - A fill enters S0 while a request of three pages is in PICK, and the
        request's re-entry takes the empty cycle after the fill. The
@@ -227,8 +227,8 @@ testbench runs are those of "Gifu-TLB specification", section 13.3.
      - The empty cycle after a fill or demap is never given to a re-entry.
        A re-entry that falls due in that cycle is held and enters in the
        next one.
-     - covered by run ``test=pick``, and the pipeline protocol model
-     - test written
+     - testbench run ``test=hazards``, and the pipeline protocol model
+     - covered, passing, and failed by a planted fault
    * - F3
      - After a core reset the block leaves reset and sends its first walk
        while the MMU's port is still in reset. The walk is dropped, its

@@ -1341,20 +1341,23 @@ reads, and all runs together stay under 40 seconds.
        against WAIT, SENT and FILLED entries. Stale fills install nothing.
      - A2
    * - Demap behind a fill
-     - ``test=demap``
+     - ``test=hazards``
      - A miss on page X, then the fill of X and a demap of X from the MMU
-       in consecutive cycles. A request on X is issued so that it misses in
-       S5 between the demap's dispatch and the fill's S5, swept over about
-       six cycles. No walk id is sent twice while outstanding, FILL_ERRORS
-       stays 0, both requests complete, STATUS.IDLE returns, and no lane of
-       X carries the old PPN after the demap's credit.
+       0 to 3 cycles apart. A request on X is issued so that it misses in
+       S5 between the demap's dispatch and the fill's S5, swept over ten
+       cycles, and three misses on other pages follow at once so that a
+       freed id is taken again. No walk id is sent twice while outstanding,
+       FILL_ERRORS stays 0, both requests complete, STATUS.IDLE returns, and
+       no lane of X carries the old PPN after the demap's credit.
      - F1
    * - Fill beside a re-entry
-     - ``test=pick``
-     - Pages P and Q installed, then a request of three or more pages with
-       Q last in leader order, and a fill of page R whose victim is Q's
-       entry, dispatched within three cycles of the request's PICK. Every
-       lane of Q gets Q's PA, and MULTI_HITS stays 0.
+     - ``test=hazards``
+     - A full micro-TLB, refilled for each step, in which only page Q is
+       not used. Then a request of three pages with Q last in leader order,
+       and a fill of page R, whose victim is Q's entry, swept over 13 cycles
+       around the request's PICK. Every lane of Q gets Q's PA, and
+       MULTI_HITS stays 0. The sweep must see Q's lookup both ahead of the
+       fill (Q hits) and behind it (Q is walked again).
      - F2
    * - First walk after reset
      - ``test=reset``

@@ -1762,13 +1762,14 @@ package gifu_tb_tests_pkg;
       end
     endtask
 
-    function void replace_page(ref vpn_t resident[$], input vpn_t old_page, input vpn_t new_page);
-      foreach (resident[i])
-        if (resident[i] == old_page) begin
-          resident[i] = new_page;
-          return;
-        end
-    endfunction
+    // an emptied micro-TLB that holds exactly these pages
+    task refill(logic [7:0] asid, vpn_t pages[$], string step);
+      wait_demap(mmu.demap(KIND_DEMAP_ALL, '0, '0, SIZE_4K), step);
+      foreach (pages[i])
+        send_page(asid, pages[i]);
+      drain(step, 20000);
+      quiesce(step);
+    endtask
 
     task test_hazards();
       pt_entry cold[$];
@@ -1779,6 +1780,10 @@ package gifu_tb_tests_pkg;
       vpn_t    kept_out[$];
       vpn_t    pages[$];
       int      walks_before;
+      int      q_ahead = 0;
+      int      q_behind = 0;
+      int      both_ahead = 0;
+      int      both_behind = 0;
 
       build_world(300);
       asid = asids[space];
@@ -1862,25 +1867,25 @@ package gifu_tb_tests_pkg;
       counter_expect(CNT_MULTI_HITS, 0, "F1");
 
       // A full micro-TLB in which only Q lacks its used bit, so the fill of
-      // R takes Q's entry. The fill is swept around the cycle in which a
-      // request with Q as its third page is in PICK.
-      wait_demap(mmu.demap(KIND_DEMAP_ALL, '0, '0, SIZE_4K), "F2 empty");
-      for (int i = 0; i < tlb_entries; i++) begin
+      // R takes Q's entry unless Q's own lookup is ahead of the fill. The
+      // fill is swept around the cycle in which a request with Q as its
+      // third page is in PICK. Each offset starts from a refilled micro-TLB,
+      // because Q's hit ahead of the fill rolls the used bits over and sends
+      // R to another entry.
+      for (int i = 0; i < tlb_entries; i++)
         resident.push_back(cold[next_cold++].base);
-        send_page(asid, resident[i]);
-      end
-      drain("F2 fill", 20000);
-      quiesce("F2 fill");
       for (int offset = -6; offset <= 6; offset++) begin
         string step = $sformatf("F2 offset %0d", offset);
         vpn_t  page_r = cold[next_cold++].base;
         vpn_t  page_q = resident[(offset + 6) * 3 % tlb_entries];
+        refill(asid, resident, step);
         mmu.hold_walks = 1'b1;
         send_page(asid, page_r);
         wait_held(1, step);
         kept_out.delete();
         kept_out.push_back(page_q);
         mark_used_except(asid, resident, kept_out, step);
+        walks_before = mmu.walks_seen;
         pages.delete();
         pages.push_back(resident[(offset + 7) * 3 % tlb_entries]);
         pages.push_back(resident[(offset + 8) * 3 % tlb_entries]);
@@ -1899,17 +1904,26 @@ package gifu_tb_tests_pkg;
         mmu.release_walks(1'b0);
         drain(step, 3000);
         quiesce(step);
-        replace_page(resident, page_q, page_r);
+        if (mmu.walks_seen == walks_before)
+          q_ahead++;
+        else
+          q_behind++;
       end
+      // Q walks again only when its lookup came behind the fill, so both
+      // outcomes show that the sweep crossed the fill's tag write.
+      if (q_ahead == 0 || q_behind == 0)
+        fail($sformatf("F2: Q ahead of the fill at %0d offsets and behind it at %0d, expected both",
+                       q_ahead, q_behind));
       counter_expect(CNT_MULTI_HITS, 0, "F2");
 
-      // two fills back to back, then a lookup of the page that the second
-      // fill evicts
+      // Two fills back to back, then lookups of the two pages that they
+      // evict. Each offset starts from a refilled micro-TLB, as in F2.
       for (int offset = 0; offset <= 6; offset++) begin
         string step = $sformatf("fill behind fill offset %0d", offset);
         vpn_t  fills[2];
         fills[0] = cold[next_cold++].base;
         fills[1] = cold[next_cold++].base;
+        refill(asid, resident, step);
         mmu.hold_walks = 1'b1;
         send_page(asid, fills[0]);
         send_page(asid, fills[1]);
@@ -1918,6 +1932,7 @@ package gifu_tb_tests_pkg;
         kept_out.push_back(resident[offset * 5 % tlb_entries]);
         kept_out.push_back(resident[(offset * 5 + 2) % tlb_entries]);
         mark_used_except(asid, resident, kept_out, step);
+        walks_before = mmu.walks_seen;
         void'(mmu.answer_now(asid, fills[0]));
         void'(mmu.answer_now(asid, fills[1]));
         cycles(offset);
@@ -1927,9 +1942,15 @@ package gifu_tb_tests_pkg;
         mmu.release_walks(1'b0);
         drain(step, 3000);
         quiesce(step);
-        replace_page(resident, kept_out[0], fills[0]);
-        replace_page(resident, kept_out[1], fills[1]);
+        if (mmu.walks_seen == walks_before)
+          both_ahead++;
+        else if (mmu.walks_seen - walks_before == 2)
+          both_behind++;
       end
+      // The same for the lookups of both evicted pages
+      if (both_ahead == 0 || both_behind == 0)
+        fail($sformatf("fill behind fill: lookups ahead at %0d offsets and behind at %0d, expected both",
+                       both_ahead, both_behind));
       counter_expect(CNT_MULTI_HITS, 0, "fill behind fill");
 
       // Clear wins: a merge into the entry in the cycle its fill is dispatched
