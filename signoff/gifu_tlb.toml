@@ -55,3 +55,12 @@ reason = "four-phase access handshake and the core-in-reset flag"
 scheme = "qualified"
 from   = ["u_cdc.request_write", "u_cdc.request_address", "u_cdc.request_data", "u_cdc.answer_data", "u_cdc.answer_error"]
 reason = "access fields held stable while the synchronized request or acknowledge is up"
+
+# ---------------------------------------------------------------- faults
+[[fault]]
+patch = "tests/faults/demap_frees_filled_entry.patch"
+fails = "bench:run/test=hazards"
+
+[[fault]]
+patch = "tests/faults/reentry_in_empty_cycle.patch"
+fails = "bench:run/test=hazards"
