@@ -2836,6 +2836,108 @@ package gifu_tb_tests_pkg;
       end
     endtask
 
+    // ------------------------------------------------------------ every entry
+    // The fills of held walks install bad tags one at a time, so they take
+    // the lowest invalid entries in the order the walks are answered. Bypass
+    // is on while they land, so that the woken requests resolve without
+    // looking up the bad tags.
+    task install_bad_tags(logic [7:0] asid, vpn_t pages[$], string step);
+      logic [3:0] id;
+
+      for (int first = 0; first < pages.size(); first += PMT_ENTRIES / 2) begin
+        int last = (first + PMT_ENTRIES / 2 < pages.size()) ? first + PMT_ENTRIES / 2 :
+                                                              pages.size();
+        mmu.hold_walks = 1'b1;
+        for (int i = first; i < last; i++)
+          send_page(asid, pages[i]);
+        wait_accepted();
+        wait_held(WALK_CREDITS, step);
+        cycles(20);
+
+        set_bypass(1'b1);
+        for (int i = first; i < last; i++) begin
+          for (int wait_cycles = 0; wait_cycles < 200 && !mmu.find_walk(asid, pages[i], id);
+               wait_cycles++)
+            cycles(1);
+          inject(INJECT_TLB_TAG);
+          if (!mmu.answer_now(asid, pages[i]))
+            fail($sformatf("%s: no walk for page %09h to answer", step, pages[i]));
+          cycles(20);
+        end
+        mmu.hold_walks = 1'b0;
+        drain(step);
+        set_bypass(1'b0);
+      end
+      reg_expect(REG_ERR_INJECT, 32'h0, INJECT_TLB_TAG, {step, ", TLB_TAG after the last fill"});
+    endtask
+
+    // One half of the micro-TLB holds pages with bad tags, installed in
+    // order, and each is looked up once: request k carries the pages of
+    // entries 2k and 2k+1, on ports 0 and 1 or swapped. Every lookup must
+    // miss and walk. The walks are held until all lookups are done, so no
+    // refill can take an entry that is still to be looked up. The other
+    // half is left invalid for the refills, because a fill installs nothing
+    // once every entry is disabled. For the upper half the lower one is
+    // first filled from another address space and then demapped.
+    task ras_every_entry(int half, bit swapped);
+      string      step = $sformatf("tag error in every entry, half %0d%s", half,
+                                   swapped ? ", ports swapped" : "");
+      logic [7:0] asid = asids[ras_space];
+      logic [7:0] filler_asid = asids[1];
+      int         count = tlb_entries / 2;
+      vpn_t       pages[$];
+      int         walks_before;
+
+      ras_restart(step);
+      for (int i = 0; i < count; i++)
+        pages.push_back(fresh_page());
+
+      if (half != 0) begin
+        for (int i = 0; i < count; i++)
+          send_page(filler_asid, small_pages[1][i].base);
+        quiesce({step, ", lower half"});
+      end
+      install_bad_tags(asid, pages, step);
+      if (half != 0)
+        wait_demap(mmu.demap(KIND_DEMAP_ASID, filler_asid, '0, SIZE_4K), step);
+      quiesce(step);
+      status_expect({step, ", bad tags installed"}, 1'b0);
+      counter_expect(CNT_PARITY_ERRORS, 0, {step, ", bad tags installed"});
+      counters_clear();
+
+      // lookups, walks held
+      walks_before   = mmu.walks_seen;
+      mmu.hold_walks = 1'b1;
+      for (int k = 0; k < count / 2; k++) begin
+        vpn_t pair[$];
+        pair.push_back(pages[2 * k + (swapped ? 1 : 0)]);
+        pair.push_back(pages[2 * k + (swapped ? 0 : 1)]);
+        send(ordered_request(asid, pair));
+      end
+      wait_accepted();
+      wait_held(WALK_CREDITS, step);
+      cycles(40);
+      counts_expect({step, ", lookups"}, '{CNT_LOOKUPS: count, CNT_HITS: 0, CNT_MULTI_HITS: 0,
+                                           CNT_PARITY_ERRORS: count, CNT_WALKS: WALK_CREDITS,
+                                           CNT_FILLS: 0, default: -1});
+      status_expect({step, ", lookups"}, 1'b1);
+
+      // refills
+      mmu.release_walks(1'b0);
+      quiesce(step);
+      counts_expect(step, '{CNT_REQUESTS: count / 2, CNT_WALKS: count, CNT_FILLS: count,
+                            CNT_MULTI_HITS: 0, CNT_PARITY_ERRORS: count, CNT_FILL_ERRORS: 0,
+                            default: -1});
+      if (mmu.walks_seen - walks_before != count)
+        fail($sformatf("%s: %0d walks, expected %0d", step, mmu.walks_seen - walks_before,
+                       count));
+      foreach (pages[i])
+        if (mmu.walks_of(asid, pages[i]) != 2)
+          fail($sformatf("%s: entry %0d on port %0d: page %09h walked %0d times, expected 2",
+                         step, half * count + i, (i % 2) ^ int'(swapped), pages[i],
+                         mmu.walks_of(asid, pages[i])));
+    endtask
+
     // ------------------------------------------------------------ multi-hit
     // A page V is installed with the tag of V' = V ^ 1. The page table then
     // maps V's 64 KB region as one page, and the demap of V leaves the bad
@@ -3114,6 +3216,10 @@ package gifu_tb_tests_pkg;
       ras_pmt_sent_fill_sweep();
       ras_pmt_sent_demap_sweep();
       ras_multi_hit();
+      ras_every_entry(0, 1'b0);
+      ras_every_entry(1, 1'b0);
+      ras_every_entry(0, 1'b1);
+      ras_every_entry(1, 1'b1);
       ras_lowest_entries();
       ras_traffic(12000, pool);
       ras_resets(pool);
