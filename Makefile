@@ -35,6 +35,7 @@ include tools/sim.mk
 include tb/bench.mk
 include model/model.mk
 include checks/mutant91/mutant91.mk
+include checks/mutant94/mutant94.mk
 
 # ---------------------------------------------------------------- lint
 .PHONY: lint
