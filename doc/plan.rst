@@ -1342,13 +1342,14 @@ reads, and all runs together stay under 40 seconds.
      - A2
    * - Demap behind a fill
      - ``test=hazards``
-     - A miss on page X, then the fill of X and a demap of X from the MMU
-       0 to 3 cycles apart. A request on X is issued so that it misses in
-       S5 between the demap's dispatch and the fill's S5, swept over ten
-       cycles, and three misses on other pages follow at once so that a
-       freed id is taken again. No walk id is sent twice while outstanding,
-       FILL_ERRORS stays 0, both requests complete, STATUS.IDLE returns, and
-       no lane of X carries the old PPN after the demap's credit.
+     - A miss on page X, then the fill of X and a demap of X from the MMU,
+       sent up to four cycles apart. A request on X is issued so that it
+       misses in S5 between the demap's dispatch and the fill's S5, swept
+       over ten cycles, and three misses on other pages follow at once so
+       that a freed id is taken again. No walk id is sent twice while
+       outstanding, FILL_ERRORS stays 0, both requests complete, STATUS.IDLE
+       returns, and no lane of X carries the old PPN after the demap's
+       credit.
      - F1
    * - Fill beside a re-entry
      - ``test=hazards``
