@@ -1762,13 +1762,14 @@ package gifu_tb_tests_pkg;
       end
     endtask
 
-    function void replace_page(ref vpn_t resident[$], input vpn_t old_page, input vpn_t new_page);
-      foreach (resident[i])
-        if (resident[i] == old_page) begin
-          resident[i] = new_page;
-          return;
-        end
-    endfunction
+    // an emptied micro-TLB that holds exactly these pages
+    task refill(logic [7:0] asid, vpn_t pages[$], string step);
+      wait_demap(mmu.demap(KIND_DEMAP_ALL, '0, '0, SIZE_4K), step);
+      foreach (pages[i])
+        send_page(asid, pages[i]);
+      drain(step, 20000);
+      quiesce(step);
+    endtask
 
     task test_hazards();
       pt_entry cold[$];
@@ -1779,6 +1780,10 @@ package gifu_tb_tests_pkg;
       vpn_t    kept_out[$];
       vpn_t    pages[$];
       int      walks_before;
+      int      q_ahead = 0;
+      int      q_behind = 0;
+      int      both_ahead = 0;
+      int      both_behind = 0;
 
       build_world(300);
       asid = asids[space];
@@ -1862,25 +1867,25 @@ package gifu_tb_tests_pkg;
       counter_expect(CNT_MULTI_HITS, 0, "F1");
 
       // A full micro-TLB in which only Q lacks its used bit, so the fill of
-      // R takes Q's entry. The fill is swept around the cycle in which a
-      // request with Q as its third page is in PICK.
-      wait_demap(mmu.demap(KIND_DEMAP_ALL, '0, '0, SIZE_4K), "F2 empty");
-      for (int i = 0; i < tlb_entries; i++) begin
+      // R takes Q's entry unless Q's own lookup is ahead of the fill. The
+      // fill is swept around the cycle in which a request with Q as its
+      // third page is in PICK. Each offset starts from a refilled micro-TLB,
+      // because Q's hit ahead of the fill rolls the used bits over and sends
+      // R to another entry.
+      for (int i = 0; i < tlb_entries; i++)
         resident.push_back(cold[next_cold++].base);
-        send_page(asid, resident[i]);
-      end
-      drain("F2 fill", 20000);
-      quiesce("F2 fill");
       for (int offset = -6; offset <= 6; offset++) begin
         string step = $sformatf("F2 offset %0d", offset);
         vpn_t  page_r = cold[next_cold++].base;
         vpn_t  page_q = resident[(offset + 6) * 3 % tlb_entries];
+        refill(asid, resident, step);
         mmu.hold_walks = 1'b1;
         send_page(asid, page_r);
         wait_held(1, step);
         kept_out.delete();
         kept_out.push_back(page_q);
         mark_used_except(asid, resident, kept_out, step);
+        walks_before = mmu.walks_seen;
         pages.delete();
         pages.push_back(resident[(offset + 7) * 3 % tlb_entries]);
         pages.push_back(resident[(offset + 8) * 3 % tlb_entries]);
@@ -1899,17 +1904,26 @@ package gifu_tb_tests_pkg;
         mmu.release_walks(1'b0);
         drain(step, 3000);
         quiesce(step);
-        replace_page(resident, page_q, page_r);
+        if (mmu.walks_seen == walks_before)
+          q_ahead++;
+        else
+          q_behind++;
       end
+      // Q walks again only when its lookup came behind the fill, so both
+      // outcomes show that the sweep crossed the fill's tag write.
+      if (q_ahead == 0 || q_behind == 0)
+        fail($sformatf("F2: Q ahead of the fill at %0d offsets and behind it at %0d, expected both",
+                       q_ahead, q_behind));
       counter_expect(CNT_MULTI_HITS, 0, "F2");
 
-      // two fills back to back, then a lookup of the page that the second
-      // fill evicts
+      // Two fills back to back, then lookups of the two pages that they
+      // evict. Each offset starts from a refilled micro-TLB, as in F2.
       for (int offset = 0; offset <= 6; offset++) begin
         string step = $sformatf("fill behind fill offset %0d", offset);
         vpn_t  fills[2];
         fills[0] = cold[next_cold++].base;
         fills[1] = cold[next_cold++].base;
+        refill(asid, resident, step);
         mmu.hold_walks = 1'b1;
         send_page(asid, fills[0]);
         send_page(asid, fills[1]);
@@ -1918,6 +1932,7 @@ package gifu_tb_tests_pkg;
         kept_out.push_back(resident[offset * 5 % tlb_entries]);
         kept_out.push_back(resident[(offset * 5 + 2) % tlb_entries]);
         mark_used_except(asid, resident, kept_out, step);
+        walks_before = mmu.walks_seen;
         void'(mmu.answer_now(asid, fills[0]));
         void'(mmu.answer_now(asid, fills[1]));
         cycles(offset);
@@ -1927,9 +1942,15 @@ package gifu_tb_tests_pkg;
         mmu.release_walks(1'b0);
         drain(step, 3000);
         quiesce(step);
-        replace_page(resident, kept_out[0], fills[0]);
-        replace_page(resident, kept_out[1], fills[1]);
+        if (mmu.walks_seen == walks_before)
+          both_ahead++;
+        else if (mmu.walks_seen - walks_before == 2)
+          both_behind++;
       end
+      // The same for the lookups of both evicted pages
+      if (both_ahead == 0 || both_behind == 0)
+        fail($sformatf("fill behind fill: lookups ahead at %0d offsets and behind at %0d, expected both",
+                       both_ahead, both_behind));
       counter_expect(CNT_MULTI_HITS, 0, "fill behind fill");
 
       // Clear wins: a merge into the entry in the cycle its fill is dispatched
@@ -2836,6 +2857,108 @@ package gifu_tb_tests_pkg;
       end
     endtask
 
+    // ------------------------------------------------------------ every entry
+    // The fills of held walks install bad tags one at a time, so they take
+    // the lowest invalid entries in the order the walks are answered. Bypass
+    // is on while they land, so that the woken requests resolve without
+    // looking up the bad tags.
+    task install_bad_tags(logic [7:0] asid, vpn_t pages[$], string step);
+      logic [3:0] id;
+
+      for (int first = 0; first < pages.size(); first += PMT_ENTRIES / 2) begin
+        int last = (first + PMT_ENTRIES / 2 < pages.size()) ? first + PMT_ENTRIES / 2 :
+                                                              pages.size();
+        mmu.hold_walks = 1'b1;
+        for (int i = first; i < last; i++)
+          send_page(asid, pages[i]);
+        wait_accepted();
+        wait_held(WALK_CREDITS, step);
+        cycles(20);
+
+        set_bypass(1'b1);
+        for (int i = first; i < last; i++) begin
+          for (int wait_cycles = 0; wait_cycles < 200 && !mmu.find_walk(asid, pages[i], id);
+               wait_cycles++)
+            cycles(1);
+          inject(INJECT_TLB_TAG);
+          if (!mmu.answer_now(asid, pages[i]))
+            fail($sformatf("%s: no walk for page %09h to answer", step, pages[i]));
+          cycles(20);
+        end
+        mmu.hold_walks = 1'b0;
+        drain(step);
+        set_bypass(1'b0);
+      end
+      reg_expect(REG_ERR_INJECT, 32'h0, INJECT_TLB_TAG, {step, ", TLB_TAG after the last fill"});
+    endtask
+
+    // One half of the micro-TLB holds pages with bad tags, installed in
+    // order, and each is looked up once: request k carries the pages of
+    // entries 2k and 2k+1, on ports 0 and 1 or swapped. Every lookup must
+    // miss and walk. The walks are held until all lookups are done, so no
+    // refill can take an entry that is still to be looked up. The other
+    // half is left invalid for the refills, because a fill installs nothing
+    // once every entry is disabled. For the upper half the lower one is
+    // first filled from another address space and then demapped.
+    task ras_every_entry(int half, bit swapped);
+      string      step = $sformatf("tag error in every entry, half %0d%s", half,
+                                   swapped ? ", ports swapped" : "");
+      logic [7:0] asid = asids[ras_space];
+      logic [7:0] filler_asid = asids[1];
+      int         count = tlb_entries / 2;
+      vpn_t       pages[$];
+      int         walks_before;
+
+      ras_restart(step);
+      for (int i = 0; i < count; i++)
+        pages.push_back(fresh_page());
+
+      if (half != 0) begin
+        for (int i = 0; i < count; i++)
+          send_page(filler_asid, small_pages[1][i].base);
+        quiesce({step, ", lower half"});
+      end
+      install_bad_tags(asid, pages, step);
+      if (half != 0)
+        wait_demap(mmu.demap(KIND_DEMAP_ASID, filler_asid, '0, SIZE_4K), step);
+      quiesce(step);
+      status_expect({step, ", bad tags installed"}, 1'b0);
+      counter_expect(CNT_PARITY_ERRORS, 0, {step, ", bad tags installed"});
+      counters_clear();
+
+      // lookups, walks held
+      walks_before   = mmu.walks_seen;
+      mmu.hold_walks = 1'b1;
+      for (int k = 0; k < count / 2; k++) begin
+        vpn_t pair[$];
+        pair.push_back(pages[2 * k + (swapped ? 1 : 0)]);
+        pair.push_back(pages[2 * k + (swapped ? 0 : 1)]);
+        send(ordered_request(asid, pair));
+      end
+      wait_accepted();
+      wait_held(WALK_CREDITS, step);
+      cycles(40);
+      counts_expect({step, ", lookups"}, '{CNT_LOOKUPS: count, CNT_HITS: 0, CNT_MULTI_HITS: 0,
+                                           CNT_PARITY_ERRORS: count, CNT_WALKS: WALK_CREDITS,
+                                           CNT_FILLS: 0, default: -1});
+      status_expect({step, ", lookups"}, 1'b1);
+
+      // refills
+      mmu.release_walks(1'b0);
+      quiesce(step);
+      counts_expect(step, '{CNT_REQUESTS: count / 2, CNT_WALKS: count, CNT_FILLS: count,
+                            CNT_MULTI_HITS: 0, CNT_PARITY_ERRORS: count, CNT_FILL_ERRORS: 0,
+                            default: -1});
+      if (mmu.walks_seen - walks_before != count)
+        fail($sformatf("%s: %0d walks, expected %0d", step, mmu.walks_seen - walks_before,
+                       count));
+      foreach (pages[i])
+        if (mmu.walks_of(asid, pages[i]) != 2)
+          fail($sformatf("%s: entry %0d on port %0d: page %09h walked %0d times, expected 2",
+                         step, half * count + i, (i % 2) ^ int'(swapped), pages[i],
+                         mmu.walks_of(asid, pages[i])));
+    endtask
+
     // ------------------------------------------------------------ multi-hit
     // A page V is installed with the tag of V' = V ^ 1. The page table then
     // maps V's 64 KB region as one page, and the demap of V leaves the bad
@@ -3114,6 +3237,10 @@ package gifu_tb_tests_pkg;
       ras_pmt_sent_fill_sweep();
       ras_pmt_sent_demap_sweep();
       ras_multi_hit();
+      ras_every_entry(0, 1'b0);
+      ras_every_entry(1, 1'b0);
+      ras_every_entry(0, 1'b1);
+      ras_every_entry(1, 1'b1);
       ras_lowest_entries();
       ras_traffic(12000, pool);
       ras_resets(pool);
