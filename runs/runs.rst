@@ -134,3 +134,14 @@ macros (4,226 um2) and taps (180 um2) counted in.
      - 70,691 (size check)
      - 13,859 (sign-off)
      - r10_signoff_base_ras_tree.rst
+   * - r11 (ras)
+     - c5b7fd3
+     - whole sign-off, SIGNOFF FAIL (one timing audit timed out)
+     - +79
+     - 0
+     - +9.8 (FF)
+     - as r08
+     - 0 (sign-off)
+     - 75,118 (size check)
+     - 14,496 (sign-off)
+     - r11_signoff_ras.rst
