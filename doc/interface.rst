@@ -597,7 +597,8 @@ asynchronous reset are in none of them.
 Chain    Clock         Flops           Flops taken
 =======  ============  ==============  ======================================
 0 to 15  ``core_clk``  1,111 or 1,112  by location, chain i along lane column
-                                       i with a strip of the centre column
+                       (``ras`` 1,126  i with a strip of the centre column
+                       or 1,127)
 16       ``apb_clk``   84              the ``apb_clk`` domain
 =======  ============  ==============  ======================================
 

@@ -13,7 +13,7 @@ pins and 21 SRAM macros, and either can take the block's place in the
 floorplan. How to use the views is given in "Gifu-TLB integration notes".
 
 This is a draft. It becomes the release note when both revisions have
-passed sign-off. The release commit is RAS-FIGURE.
+passed sign-off, and the release commit is then named here.
 
 2 Contents
 ==========
@@ -43,9 +43,10 @@ The sign-off verdict of each revision is given below.
 ==========  ====================  =============================================
 Revision    Verdict               Run
 ==========  ====================  =============================================
-``base``    SIGNOFF PASS          r07, layout of commit 1dee882, RTL of commit
-                                  53489cf
-``ras``     RAS-FIGURE            RAS-FIGURE
+``base``    SIGNOFF PASS          r10 (and r07), layout of commit 1dee882, RTL
+                                  of commit 53489cf
+``ras``     not yet signed off    r11 passed 25 checks and failed four on a
+                                  timing audit that ran past its time-out
 ==========  ====================  =============================================
 
 4 Known weak points
@@ -56,11 +57,15 @@ The following limits are known at this release.
 * Forward progress is not guaranteed when requests thrash far beyond the
   TLB's reach. Traffic with realistic locality completes ("Gifu-TLB
   specification", section 5.7).
-* Two mutants survive the testbench. Mutant 91 is proved equivalent at the
-  MMU link's outputs, not at the block's ports. Mutant 94 is argued
-  equivalent by reading, and the induction attempts did not decide.
+* Mutants survive the testbench in both revisions. Mutant 91 is proved
+  equivalent at the MMU link's outputs, not at the block's ports, and
+  mutant 94 is proved to leave the PMT's state unchanged. Mutant 102 (103
+  in ``ras``) holds a counter's clock gate open and changes only power.
+* Upsets of VALID and of the PMT state bits in ``ras`` are covered by
+  parity but cannot be injected from the ports, so they are not tested.
 * The SRAM macros have typical-only views, so slack through them, their
   power and the static drop are estimates.
-* The sign-off DRC samples windows of the die. At r07 it ran on 88 of 440.
-* The synthesized count of 70,691 cells (r07) is 41% above the estimate of
-  50,000 cells.
+* The sign-off DRC samples windows of the die. At r10 and r11 it ran on 88
+  of 440.
+* The synthesized count of 70,691 cells (``base``, r10) is 41% above the
+  estimate of 50,000 cells, and ``ras`` adds 4,427.
