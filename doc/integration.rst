@@ -128,9 +128,21 @@ MMU link port registers (133)       397.7 (397.1, 398.2)  314.5 (313.7, 315.1)  
 
 The insertion delay is about 127 ps shorter at FF than at SS. The chip's
 tree must match it at every corner, because hold at the ports is judged at
-FF and setup at SS. Clock pin
-slew at TT is at most 29.6 ps. The ``ras`` layout's arrivals at SS, TT and
-FF are RAS-FIGURE.
+FF and setup at SS. Clock pin slew at TT is at most 29.6 ps.
+
+The ``ras`` layout's port register arrivals are given below in the same
+form (``make port-registers`` on the layout of r08). They lie within 3 ps
+of those of ``base``, so one top-level tree serves either revision. The
+sign-off command's clock figures of ``ras`` come from the timing audit that
+ran past its time-out in run r11, and are not reported yet.
+
+==================================  ====================  ====================  ====================
+Arrival                             SS                    TT                    FF
+==================================  ====================  ====================  ====================
+Request port registers (823)        399.1 (383.4, 415.1)  315.1 (304.3, 326.6)  270.9 (259.3, 280.1)
+Translation port registers (702)    397.6 (384.5, 408.8)  314.7 (305.8, 324.6)  271.1 (262.4, 281.1)
+MMU link port registers (133)       397.3 (396.6, 397.9)  313.6 (312.9, 314.2)  268.6 (267.8, 269.2)
+==================================  ====================  ====================  ====================
 
 3 MMU link
 ==========
@@ -225,9 +237,8 @@ specification gives each level 1.5% ("Gifu-TLB specification", section
 10.3). At r07 the block took 1.27% (8.9 mV on ``VSS``, 8.7 mV on ``VDD``)
 from its 320 feed points, at TT with the workload's activity. This leaves the
 chip's grid 1.73% (12.1 mV) from the bumps to the feed points of a ``base``
-copy. The ``ras`` revision takes RAS-FIGURE. Until that is measured, the chip
-should hold its own grid to the specification's 1.5% (10.5 mV), so that
-either revision fits.
+copy. The ``ras`` revision takes the same 1.27% (8.9 mV, run r11), so the
+chip's grid may use the same 1.73% under either revision.
 
 The analysed power was 165.7 mW at TT, so each copy draws about 237 mA on
 each rail. Of that, 127.5 mW is the SRAM macros' power from their
@@ -241,7 +252,7 @@ The block has full scan with 17 chains. Chains 0 to 15 are clocked by
 ``core_clk`` and stitched by location, each along one lane column with a
 strip of the centre column. Chain 16 is clocked by ``apb_clk``. In ``base``
 the core chains hold 1,111 or 1,112 flops and chain 16 holds 84. The chain
-lengths of ``ras`` are RAS-FIGURE. The scan pins are the following.
+lengths of ``ras`` are 1,126 or 1,127 and 84. The scan pins are the following.
 
 =================  ===  =====  =============================================
 Port               Dir  Width  Use
@@ -319,9 +330,9 @@ and layers
 SRAM macros                     21                         the same
 Port timing budgets             "Gifu-TLB specification",  the same
                                 section 11.1
-Synthesized cells               70,691 (r07)               RAS-FIGURE (about 4,000 more
-                                                           planned)
-Starting utilization            43.50% (r06)               RAS-FIGURE (at most 48%)
+Synthesized cells               70,691 (r07)               75,118 (r08), about 4,000
+                                                           more planned
+Starting utilization            43.50% (r06)               45.15% (r08), at most 48%
 ID.REVISION                     0                          1
 ``ras_error``                   tied low                   sticky tag parity error
 PARITY_ERRORS                   data parity errors on      also each micro-TLB entry
@@ -412,8 +423,20 @@ APB          ``apb_prdata[0]``   clock to output  707.8       707.1      0.7
 
 The model agrees with flat timing within 0.7 ps. The setup of
 ``mmu_resp_valid`` is negative because its register takes the clock about
-400 ps after the pin. The same comparison on the ``ras`` layout gives
-RAS-FIGURE.
+400 ps after the pin. The same comparison on the ``ras`` layout of r08 is given below.
+
+=============  ====================  ===============  ==========  =========  ==========
+Interface      Port                  Check            Model (ps)  Flat (ps)  Difference
+=============  ====================  ===============  ==========  =========  ==========
+request        ``req_valid``         setup            91.1        91.1       0.0
+request        ``req_ready``         clock to output  591.7       591.3      0.4
+translation    ``xl_ready``          setup            97.3        97.3       0.0
+translation    ``xl_valid``          clock to output  554.0       553.5      0.5
+MMU link       ``mmu_resp_valid``    setup            -132.4      -132.4     0.0
+MMU link       ``mmu_walk_valid``    clock to output  546.5       546.0      0.5
+APB            ``apb_psel``          setup            366.5       366.5      0.0
+APB            ``apb_prdata[0]``     clock to output  751.7       751.0      0.7
+=============  ====================  ===============  ==========  =========  ==========
 
 9.4 Parasitics and constraints
 ------------------------------
@@ -436,5 +459,6 @@ and shapes, the supply pins, and at each corner the pin lists, directions
 and clock pins of the timing models. It prints each difference and fails on
 any. It has been seen to fail on an abstract with one pin moved and on one
 with a pin missing (``make abstracts-cases``). When it passes, the chip may
-swap one revision for the other in the floorplan. Its result on ``base``
-against ``ras`` is RAS-FIGURE.
+swap one revision for the other in the floorplan. On the views of r10 (``base``)
+and r08 (``ras``) it reports a match: 1,781 pins, size 434.484 x 90.450 um,
+and the same Liberty pins at SS, TT and FF.
