@@ -137,6 +137,7 @@ tools-check:
 	@gatesyn --version | head -1
 	@eqcheck --version | head -1
 
-# the name the rest of the project uses for this step
-.PHONY: equivalence
+# the names the rest of the project uses for these steps
+.PHONY: equivalence equivalence-frozen
 equivalence: eqcheck
+equivalence-frozen: eqcheck-frozen
