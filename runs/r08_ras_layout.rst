@@ -8,7 +8,7 @@ scan, placement, clock tree, routing and finishing stages with ``make final
 gds REVISION=ras`` at commit 7c9d631 (final DEF 1179a704..., GDS
 939b4a5c...). The same tree builds ``base`` to a netlist byte-identical to
 that of the RTL freeze, and the equivalence checker proves it equal to the
-frozen RTL of commit 53489cf (tools/logs/eqcheck_frozen.txt), so the base
+frozen RTL of commit 53489cf (log in tools/logs), so the base
 layout of r06 stands unchanged.
 
 .. image:: img/r08_ras_final_layout.png

@@ -8,7 +8,7 @@ run at commit 43801f2, the tree that builds both revisions. Synthesis of
 freeze, so every layout stage kept its database: the final DEF and GDS are
 those of r06 and r07 (sha256 e8da4a11... and 850a3590...). The equivalence
 checker proved the base netlist equal to the frozen RTL of commit 53489cf
-beforehand (tools/logs/eqcheck_frozen.txt). The command took 104 minutes on
+beforehand (log in tools/logs). The command took 104 minutes on
 5 threads, part of it beside the ``ras`` flow.
 
 1 Verdict
