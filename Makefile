@@ -218,3 +218,7 @@ help:
 	@echo "make signoff-function signoff-early model picture"
 	@echo "make views model-ports  hand-off views of REVISION, SS model against flat timing"
 	@echo "make abstracts abstracts-cases"
+	@echo "make final gds check-final port-registers parity-paths equivalence-frozen"
+	@echo "make signoff            both revisions from a clean checkout, then the command on each"
+	@echo "make signoff-revision   one revision's own checks and whole sign-off run"
+	@echo "every target takes REVISION=base (default) or REVISION=ras"
