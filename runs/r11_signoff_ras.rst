@@ -41,7 +41,11 @@ a mutant run and a proof beside it. Nothing in its log points to the
 design: the log ends in the same warnings as that of ``base``.
 
 The configuration now sets ``patience = 6``, which doubles every time-out
-of the command, and the four checks are run again alone (run r12). The
+of the command. The four checks were then run again alone
+(``--only clocks,sdc,constrained,exceptions`` at commit 5ec24b5) on a
+lighter machine. Its audit had started 17 minutes after the run and had
+written about half its table 27 minutes later, when the run was stopped
+unfinished. It decided nothing. The
 ``ras`` revision is not signed off until a whole run passes.
 
 2 Figures
