@@ -115,6 +115,38 @@ proc scan_centroid {points} {
   list centroid [expr {$x / $count}] [expr {$y / $count}]
 }
 
+# Flops that share a clock net stay together in the chain, so that a shift
+# hop crosses from one clock gate's tree to another only once per group. A
+# hop between two gates' trees sees their skew and the derates on both
+# branches, and most of them needed hold buffers. The groups follow in the
+# order of their mean place along the serpentine of all the points, and
+# each group is walked in a serpentine of its own.
+proc scan_by_clock {points entry exit} {
+  set order [scan_serpentine $points $entry $exit]
+  set groups [dict create]
+  set ranks  [dict create]
+  set rank   0
+  foreach point $order {
+    set net [[[lindex $point 0] findITerm CLK] getNet]
+    dict lappend groups [$net getName] $point
+    dict lappend ranks  [$net getName] $rank
+    incr rank
+  }
+  set ranked {}
+  dict for {net members} $ranks {
+    lappend ranked [list [expr {[tcl::mathop::+ {*}$members] / double([llength $members])}] $net]
+  }
+  set names [lmap item [lsort -real -index 0 $ranked] {lindex $item 1}]
+  set result {}
+  foreach net $names next [lrange $names 1 end] {
+    set target [expr {$next eq "" ? $exit : [scan_centroid [dict get $groups $next]]}]
+    set part   [scan_serpentine [dict get $groups $net] $entry $target]
+    lappend result {*}$part
+    set entry [lindex $part end]
+  }
+  return $result
+}
+
 # ---------------------------------------------------------------- floorplan
 # The lane columns and the centre as the floorplan stage recorded them
 set channel [open $::env(RESULTS_DIR)/floorplan.json]
@@ -223,11 +255,11 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
   set lane   [dict get $lane_points $chain]
   set strip  [dict get $strips $chain]
   set middle [expr {[llength $strip] ? [scan_centroid $strip] : $exit}]
-  set order  [scan_serpentine $lane $entry $middle]
+  set order  [scan_by_clock $lane $entry $middle]
   if {[llength $order]} {
     set entry [lindex $order end]
   }
-  dict set chains $chain [concat $order [scan_serpentine $strip $entry $exit]]
+  dict set chains $chain [concat $order [scan_by_clock $strip $entry $exit]]
 }
 set apb_points {}
 foreach inst [dict get $flops apb_clk] {
