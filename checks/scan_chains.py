@@ -182,28 +182,37 @@ def trace_chain(netlist, chain, misses):
 
 
 def scan_enable_tree(netlist, misses):
-    """Every scan enable pin reached from scan_en through buffers, with the
-    depth and the largest fanout of the tree."""
+    """Every scan enable pin reached from scan_en through buffers, hold
+    cells and inverters, with an even number of inversions (the repair can
+    put a pair of inverters where a buffer was), and the depth and the
+    largest fanout of the tree."""
     sinks = [(inst, pin) for inst, pins in netlist.pins.items() for pin in pins
              if (pin == "SE" and netlist.masters[inst].startswith(("SDFH", "ICG")))]
-    unreached = []
+    unreached, inverted = [], []
     depth = 0
     nets = set()
     for inst, pin in sinks:
         net = netlist.pins[inst][pin]
         levels = 0
+        inversions = 0
         while True:
             nets.add(net)
             driver = netlist.drivers.get(net)
-            if driver is None or driver[0] == "PIN" or not re.match(r"(BUF|HB)", netlist.masters[driver[0]]):
+            if driver is None or driver[0] == "PIN" or not re.match(r"(BUF|HB|INV)", netlist.masters[driver[0]]):
                 break
+            if netlist.masters[driver[0]].startswith("INV"):
+                inversions += 1
             net = netlist.pins[driver[0]].get("A")
             levels += 1
         if driver != ("PIN", "scan_en"):
             unreached.append(f"{inst}/{pin}")
+        elif inversions % 2:
+            inverted.append(f"{inst}/{pin}")
         depth = max(depth, levels)
     if unreached:
         misses.append(f"{len(unreached)} scan enable pins not driven from scan_en, first {unreached[0]}")
+    if inverted:
+        misses.append(f"{len(inverted)} scan enable pins reached through an odd number of inverters, first {inverted[0]}")
     fanout = max((len(netlist.loads.get(net, [])) for net in nets), default=0)
     return {"sinks": len(sinks), "buffer_levels": depth, "largest_fanout": fanout,
             "port_fanout": len(netlist.loads.get(netlist.ports.get("scan_en"), []))}
