@@ -145,3 +145,25 @@ macros (4,226 um2) and taps (180 um2) counted in.
      - 75,118 (size check)
      - 14,496 (sign-off)
      - r11_signoff_ras.rst
+   * - r12
+     - 2e824c9
+     - routed layout, chains stitched by clock net
+     - +115 (flow)
+     - 0
+     - +10.5 (FF, flow)
+     - 0
+     - 0 (router)
+     - 93,274 placed, 4,023 hold
+     - 17,889 flow, with macros
+     - r12_stitch_by_clock.rst
+   * - r12 (ras)
+     - 2e824c9
+     - routed layout, chains stitched by clock net
+     - +67 (flow)
+     - 0
+     - +10.6 (FF, flow)
+     - 0
+     - 0 (router)
+     - 97,878 placed, 4,302 hold
+     - 18,449 flow, with macros
+     - r12_stitch_by_clock.rst
