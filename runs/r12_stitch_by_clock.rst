@@ -97,7 +97,12 @@ The port registers moved with the new tree. Their late clock arrival at SS
 is now 383.7 ps (link), 393.3 ps (request) and 392.1 ps (translation) in
 ``base``, against 397.7, 398.2 and 396.3 ps in r10; the spread within an
 interface stays at 16.1 ps or less at every corner, against the check's
-30 ps.
+30 ps. In ``ras`` the means are 398.9, 391.8 and 390.8 ps at SS, and the
+request registers spread by 29.2 ps there (19.4 ps at TT, 17.2 ps at FF),
+just within the check's 30 ps; r08's ``ras`` layout spread by 16.0 ps at
+SS. The outlier is one register, ``u_pass.lanes[11]`` behind
+``req_mask[11]`` (7.2 um from its pin), which takes the clock at 362.6 ps;
+the next earliest request register, ``u_pass.lanes[12]``, at 379.5 ps.
 
 3 Own checks
 ============
