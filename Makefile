@@ -180,6 +180,38 @@ reset-paths: $(BUILD)/pnr/4_place.def
 	  || { tail -6 $(BUILD)/pnr/reports/4_place_reset_paths.rpt; exit 1; }
 	@tail -3 $(BUILD)/pnr/reports/4_place_reset_paths.rpt
 
+# ---------------------------------------------------------------- upsets
+# Single-bit upsets of micro-TLB VALID and of PMT state, deposited into the
+# RTL by hierarchical reference. Both revisions are built from the one tree
+# whatever REVISION says. The ras build must pass, and base, which has no
+# parity, must fail case 1.
+UPSETS_DIR     := $(BUILD)/upsets
+UPSETS_SOURCES := $(RTL_FILES) $(wildcard tb/macros/*.sv tb/cells/*.sv) tests/upsets/gifu_upsets_tb.sv
+
+$(UPSETS_DIR)/ras/Vgifu_upsets_tb $(UPSETS_DIR)/base/Vgifu_upsets_tb: $(UPSETS_DIR)/%/Vgifu_upsets_tb: $(UPSETS_SOURCES)
+	mkdir -p $(UPSETS_DIR)/$*
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style +define+GIFU_RAS=$(if $(filter ras,$*),1,0) \
+	  --timescale 1ns/1ps -j $(THREADS) --top-module gifu_upsets_tb \
+	  $(UPSETS_SOURCES) -Mdir $(UPSETS_DIR)/$* -o Vgifu_upsets_tb > $(UPSETS_DIR)/$*/build.log 2>&1 \
+	  || { tail -20 $(UPSETS_DIR)/$*/build.log; exit 1; }
+
+.PHONY: upsets upsets-base-fails
+upsets: $(UPSETS_DIR)/ras/Vgifu_upsets_tb
+	@status=0; $< > $(UPSETS_DIR)/ras.log 2>&1 || status=$$?; \
+	grep -v '^- ' $(UPSETS_DIR)/ras.log; \
+	[ $$status -eq 0 ] && [ "$$(grep -v '^- ' $(UPSETS_DIR)/ras.log | tail -n 1)" = "UPSETS PASS" ]
+
+# The base run may also stop early on an assertion of the RTL, since the
+# upsets break the state that the assertions rely on.
+upsets-base-fails: $(UPSETS_DIR)/base/Vgifu_upsets_tb
+	@status=0; $< > $(UPSETS_DIR)/base.log 2>&1 || status=$$?; \
+	grep -v '^- ' $(UPSETS_DIR)/base.log; \
+	if [ $$status -ne 0 ] && grep -q '^case 1 .* FAIL$$' $(UPSETS_DIR)/base.log; then \
+	  echo "upsets-base-fails: base failed case 1 as expected (exit $$status)"; \
+	else \
+	  echo "upsets-base-fails: base was expected to fail case 1 (exit $$status)"; exit 1; \
+	fi
+
 # ---------------------------------------------------------------- CI
 # The test command of the README. The flow of each revision (synthesis,
 # placement, equivalence, the early sign-off, the floorplan, scan and reset
@@ -218,6 +250,7 @@ help:
 	@echo "make signoff-function signoff-early model picture"
 	@echo "make views model-ports  hand-off views of REVISION, SS model against flat timing"
 	@echo "make abstracts abstracts-cases"
+	@echo "make upsets upsets-base-fails  deposited upsets: ras must pass, base must fail"
 	@echo "make final gds check-final port-registers parity-paths equivalence-frozen"
 	@echo "make signoff            both revisions from a clean checkout, then the command on each"
 	@echo "make signoff-revision   one revision's own checks and whole sign-off run"
