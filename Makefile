@@ -218,8 +218,8 @@ upsets-base-fails: $(UPSETS_DIR)/base/Vgifu_upsets_tb
 # checks) runs in the background while the function checks of the command
 # run in the foreground, one revision after the other, since two function
 # runs side by side were seen to fail on their own build files under load.
-# Then, once, the proofs of mutants 91 and 94 and the abstracts check on its
-# bad inputs.
+# Then, once, the proofs of mutants 91 and 94, the abstracts check on its
+# bad inputs and the upsets test of ras.
 .PHONY: ci ci-flow
 ci:
 	@mkdir -p build
@@ -235,7 +235,7 @@ ci:
 	for revision in $(REVISIONS); do \
 	  echo "==== flow of $$revision"; tail -30 build/ci-flow-$$revision.log; \
 	done; \
-	$(MAKE) -j 3 mutant91 mutant94 abstracts-cases || status=1; \
+	$(MAKE) -j 3 mutant91 mutant94 abstracts-cases upsets || status=1; \
 	echo "ci: $$( [ $$status = 0 ] && echo passed || echo FAILED )"; \
 	exit $$status
 
