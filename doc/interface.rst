@@ -448,9 +448,9 @@ Bit    Name        Meaning
 0      DEMAP_BUSY  an APB demap has been started and has not completed
 1      IDLE        no slot valid, all PMT entries FREE, pipeline and output
                    empty
-2      RAS_ERROR   a tag parity error has been seen since the last core
-                   reset (``ras`` only, always 0 in ``base``); a core reset
-                   alone clears it, an APB reset does not
+2      RAS_ERROR   a tag or PMT state parity error has been seen since the
+                   last core reset (``ras`` only, always 0 in ``base``); a
+                   core reset alone clears it, an APB reset does not
 =====  ==========  ==========================================================
 
 ``ras_error`` follows RAS_ERROR.
@@ -551,7 +551,8 @@ n   Name            Event
 8   MULTI_HITS      lookup that matched more than one entry
 9   PARITY_ERRORS   data parity error on a hit, per port, and in ``ras`` each
                     micro-TLB entry found with a tag parity error and each
-                    PMT entry poisoned (see below)
+                    PMT entry poisoned or found with a bad state word (see
+                    below)
 10  FILL_ERRORS     fill that changed nothing (section 5.3)
 11  REPLAYS         pass of a request after its first, not in bypass
 12  TRANSFERS       translation transferred on the ``xl_`` port
@@ -564,7 +565,8 @@ already counted for a poisoned entry is not counted again at its fill.
 PARITY_ERRORS adds every event of a cycle, however many. In ``ras`` a
 micro-TLB entry found with bad tag parity by a lookup on both ports, or by a
 fill's search, counts once and is invalidated, so it is not found again. A
-PMT entry counts once, in the cycle in which it is poisoned. The rules of
+PMT entry counts once, in the cycle in which it is poisoned, and again for
+each later upset of its state word. The rules of
 the ``ras`` checks are given in "Gifu-TLB specification", section 12.
 
 9 Resets at the ports

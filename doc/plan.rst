@@ -1168,7 +1168,12 @@ WAIT        At the head of the walk queue it is dropped without a walk,
 SENT        It keeps its id until its fill arrives, so two walks never share
             an id. The fill is accepted by its id alone, installs nothing,
             wakes the waiting slots and frees the entry.
-FILLED      It gives no data and is freed as usual when its fill reaches S5.
+FILLED      It gives no data. It is freed in the cycle it is found bad, and
+            its waiting slots are woken as by a fill, because an upset of a
+            SENT entry's state can make it FILLED with no fill to come. It
+            stays disabled. A fill with its id is a fill error; a fill pass
+            already in flight for it still installs its own translation in
+            the micro-TLB.
 FREE        Its state parity is bad, so it may have lost a walk in flight.
             Its waiting slots are woken as by a fill, and it stays disabled.
             A fill with its id is a fill error.
@@ -1184,15 +1189,18 @@ reset.
 12.4 Reporting
 --------------
 
-Each tag parity error sets STATUS.RAS_ERROR, which drives ``ras_error``
-from a register. Both stay set until a core reset. Data parity errors keep
+Each tag or state parity error sets STATUS.RAS_ERROR, which drives
+``ras_error`` from a register. Both stay set until a core reset. Data parity errors keep
 their ``base`` behaviour and do not set RAS_ERROR.
 
 PARITY_ERRORS adds, in each cycle, the number of lookup ports whose hit
 failed data parity, the number of micro-TLB entries found with bad tag
 parity by that cycle's lookup or fill search, and the number of PMT entries
-poisoned in that cycle. An entry seen by both lookup ports counts once, and a
-poisoned PMT entry is not counted again at its drop or its fill. All events
+that are poisoned in that cycle or whose state word is found bad in it. An
+entry seen by both lookup ports counts once, and a poisoned PMT entry is not
+counted again at its drop or its fill. A state word is found bad in one cycle
+only, since its parity is rewritten in the next, so an upset that sets the
+poisoned bit itself is counted too. All events
 of one cycle are counted, up to 66 in theory. An entry is found once,
 since it no longer matches once invalidated.
 
@@ -1216,9 +1224,10 @@ Parity finds every single-bit upset of a covered bit in an entry that is
 checked. The cases below are not covered.
 
 * Two upsets in one tag or one state word.
-* An upset of a FREE PMT entry's state that makes it look busy while no
-  walk queue position or slot refers to it. The entry is poisoned and
-  disabled and stays out of use until a core reset.
+* An upset of a FREE PMT entry's state that makes it look WAIT or SENT
+  while no walk queue position or slot refers to it. The entry is poisoned
+  and disabled and stays out of use until a core reset, and STATUS.IDLE
+  reads 0 until then, because the entry never returns to FREE.
 * An upset of a PMT entry's tag while it is FREE, which the next
   allocation overwrites.
 * An upset of a disable bit. A disabled entry is only left unused, and a

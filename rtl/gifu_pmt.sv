@@ -583,8 +583,10 @@ module gifu_pmt
 
     // A FREE entry with a bad state may have lost a walk in flight, so its
     // waiting slots are woken as by a fill. It stays poisoned, so that the
-    // walk queue drops it if it still waits there.
-    assign entry_lost = bad & state_free;
+    // walk queue drops it if it still waits there. A FILLED entry found bad
+    // may be a SENT or WAIT entry whose state was upset, with no fill to
+    // come, so it is freed and its slots are woken in the same way.
+    assign entry_lost = bad & (state_free | state_filled);
 
     assign fill_poisoned  = (message_kind == MSG_FILL) & state_sent[message_id]
                           & poisoned_now[message_id];
@@ -663,6 +665,11 @@ module gifu_pmt
           stale_next[entry]    = 1'b0;
           poisoned_next[entry] = 1'b0;
           parity_next[entry]   = 1'b0;
+        end else if (bad[entry] & state_filled[entry]) begin
+          state_next[entry]    = PMT_FREE;
+          stale_next[entry]    = 1'b0;
+          poisoned_next[entry] = 1'b1;
+          parity_next[entry]   = 1'b1;
         end else if (demap_match[entry] & (state_sent[entry] | state_filled[entry])) begin
           stale_next[entry]    = 1'b1;
           parity_next[entry]   = ~(^entry_state[entry]) ^ poisoned_next[entry];
@@ -692,8 +699,10 @@ module gifu_pmt
       end
     end
 
-    // An entry counts once, in the cycle it is first seen bad
-    assign poisoned_new = bad & ~poisoned;
+    // An entry counts once, in the cycle it is first seen bad. A state word
+    // is found bad in one cycle only, since its parity is rewritten in the
+    // next, so each bad state word counts, also one that sets poisoned.
+    assign poisoned_new = (bad & ~poisoned) | state_wrong;
 
     always_comb begin
       poisoned_count = '0;
