@@ -734,12 +734,15 @@ module gifu_upsets_tb;
     case_pmt_state(PMT_SENT, 1);
     case_pmt_state(PMT_SENT, 0);
 
+    // The simulator finishes at the end of the time step, so the failing
+    // branch must not follow the passing one
     if (failed_cases == 0) begin
       $display("UPSETS PASS");
       $finish;
+    end else begin
+      $display("UPSETS FAIL");
+      $fatal(1, "%0d upset cases failed", failed_cases);
     end
-    $display("UPSETS FAIL");
-    $fatal(1, "%0d upset cases failed", failed_cases);
   end
 
   initial begin
