@@ -3,6 +3,10 @@
 // ----------------------------------------------------------------------------
 `timescale 1ns/1ps
 
+`ifndef GIFU_RAS
+`define GIFU_RAS 0
+`endif
+
 module gifu_upsets_tb;
   import gifu_pkg::*;
 
@@ -465,6 +469,18 @@ module gifu_upsets_tb;
     expect_that(!ras_fell, $sformatf("%s: ras_error fell at cycle %0d", step, ras_fell_at));
   endtask
 
+  // The poisoned bit exists only in ras. Setting it in base fails the step,
+  // since there is no such upset to make.
+  if (`GIFU_RAS) begin : g_upset
+    task automatic set_poisoned(input int entry);
+      dut.u_pmt.g_ras.poisoned[entry] = 1'b1;
+    endtask
+  end else begin : g_upset
+    task automatic set_poisoned(input int entry);
+      expect_that(1'b0, $sformatf("no poisoned bit of PMT entry %0d in base", entry));
+    endtask
+  end
+
   task automatic finish_case(input string name);
     if (case_errors == 0) begin
       $display("%-40s PASS", name);
@@ -599,64 +615,46 @@ module gifu_upsets_tb;
   endtask
 
   // ==========================================================================
-  // Case 3: one state bit of a WAIT or SENT entry flipped
+  // WAIT or SENT entry for the PMT cases
   // ==========================================================================
-  // WAIT entries are made by holding the walks of four other pages with their
-  // credits, so that the fifth page's entry cannot be sent.
-  task automatic case_pmt_state(input logic [1:0] state, input int bit_index);
-    localparam logic [ASID_WIDTH-1:0] ASID = 8'h35;
-    localparam logic [VPN_WIDTH-1:0]  VPN  = 36'h0_0333_30;
-    localparam logic [PPN_WIDTH-1:0]  PPN  = 28'h0AB_CD0;
-    string name;
-    string step;
-    string from_name;
-    string to_name;
-    string letter;
-    int    tags [5];
-    int    walk;
-    int    id = -1;
-    int    walks_at_upset;
-    int    waited;
-    bit    sent_case;
-    logic [1:0] upset_state;
+  // Page 0's entry is made SENT by holding its fill. It is made WAIT by
+  // holding the walks of pages 1 to 4 with their credits, so that it cannot
+  // be sent.
+  task automatic hold_entry(input logic [1:0] state, input logic [ASID_WIDTH-1:0] asid,
+                            input logic [VPN_WIDTH-1:0] vpn, input logic [PPN_WIDTH-1:0] ppn,
+                            input string step, output int tags [5], output int id);
+    int walk;
+    int waited;
+    bit sent_case = (state == PMT_SENT);
 
-    sent_case   = (state == PMT_SENT);
-    upset_state = state ^ (2'b01 << bit_index);
-    from_name   = sent_case ? "SENT" : "WAIT";
-    to_name     = (upset_state == PMT_FREE) ? "FREE" : "FILLED";
-    letter      = sent_case ? (bit_index ? "c" : "d") : (bit_index ? "b" : "a");
-    step        = $sformatf("pmt %s bit %0d", from_name, bit_index);
-    name        = $sformatf("case 3%s  PMT state %s to %s", letter, from_name, to_name);
-
-    core_reset();
+    id = -1;
     for (int page = 0; page < 5; page++) begin
-      page_ppn[key_of(ASID, VPN + page)]  = PPN + page;
-      page_hold[key_of(ASID, VPN + page)] = sent_case ? (page == 0) : (page != 0);
+      tags[page]                          = 0;
+      page_ppn[key_of(asid, vpn + page)]  = ppn + page;
+      page_hold[key_of(asid, vpn + page)] = sent_case ? (page == 0) : (page != 0);
     end
 
     if (sent_case) begin
-      // entry SENT with its fill held
-      send(ASID, VPN, 12'h010, tags[0]);
-      await_walk(ASID, VPN, 0, walk);
+      send(asid, vpn, 12'h010, tags[0]);
+      await_walk(asid, vpn, 0, walk);
       expect_that(walk >= 0, $sformatf("%s: no walk of the page", step));
       if (walk >= 0) begin
         id = walks[walk].id;
       end
     end else begin
-      // four walks held with their credits, then the entry stays WAIT
       for (int page = 1; page < 5; page++) begin
-        send(ASID, VPN + page, 12'h010, tags[page]);
-        await_walk(ASID, VPN + page, 0, walk);
+        send(asid, vpn + page, 12'h010, tags[page]);
+        await_walk(asid, vpn + page, 0, walk);
         expect_that(walk >= 0, $sformatf("%s: no walk of page %0d", step, page));
       end
-      send(ASID, VPN, 12'h010, tags[0]);
+      send(asid, vpn, 12'h010, tags[0]);
       waited = 0;
       while (id < 0 && waited < WAIT_LIMIT) begin
         @(negedge core_clk);
         waited++;
         for (int entry = 0; entry < PMT_ENTRIES; entry++) begin
-          if (dut.u_pmt.entry_state[entry] == PMT_WAIT && dut.u_pmt.entry_vpn[entry] == VPN
-              && dut.u_pmt.entry_asid[entry] == ASID) begin
+          if (dut.u_pmt.entry_state[entry] == PMT_WAIT && dut.u_pmt.entry_vpn[entry] == vpn
+              && dut.u_pmt.entry_asid[entry] == asid) begin
             id = entry;
           end
         end
@@ -669,6 +667,45 @@ module gifu_upsets_tb;
                   $sformatf("%s: PMT entry %0d is in state %0d, not %0d", step, id,
                             dut.u_pmt.entry_state[id], state));
     end
+  endtask
+
+  // Every held walk and fill goes ahead
+  task automatic release_pages(input logic [ASID_WIDTH-1:0] asid,
+                               input logic [VPN_WIDTH-1:0] vpn);
+    for (int page = 0; page < 5; page++) begin
+      page_hold[key_of(asid, vpn + page)] = 1'b0;
+    end
+    release_held();
+  endtask
+
+  // ==========================================================================
+  // Case 3: one state bit of a WAIT or SENT entry flipped
+  // ==========================================================================
+  task automatic case_pmt_state(input logic [1:0] state, input int bit_index);
+    localparam logic [ASID_WIDTH-1:0] ASID = 8'h35;
+    localparam logic [VPN_WIDTH-1:0]  VPN  = 36'h0_0333_30;
+    localparam logic [PPN_WIDTH-1:0]  PPN  = 28'h0AB_CD0;
+    string name;
+    string step;
+    string from_name;
+    string to_name;
+    string letter;
+    int    tags [5];
+    int    id;
+    int    walks_at_upset;
+    bit    sent_case;
+    logic [1:0] upset_state;
+
+    sent_case   = (state == PMT_SENT);
+    upset_state = state ^ (2'b01 << bit_index);
+    from_name   = sent_case ? "SENT" : "WAIT";
+    to_name     = (upset_state == PMT_FREE) ? "FREE" : "FILLED";
+    letter      = sent_case ? (bit_index ? "c" : "d") : (bit_index ? "b" : "a");
+    step        = $sformatf("pmt %s bit %0d", from_name, bit_index);
+    name        = $sformatf("case 3%s  PMT state %s to %s", letter, from_name, to_name);
+
+    core_reset();
+    hold_entry(state, ASID, VPN, PPN, step, tags, id);
     expect_clean(step);
 
     if (case_errors == 0) begin
@@ -678,12 +715,7 @@ module gifu_upsets_tb;
       $display("  cycle %0d: state of PMT entry %0d flipped by deposit, %0d to %0d", cycle, id,
                state, upset_state);
       cycles(30);
-
-      // the remaining walks, and a SENT entry's own fill, now go ahead
-      for (int page = 0; page < 5; page++) begin
-        page_hold[key_of(ASID, VPN + page)] = 1'b0;
-      end
-      release_held();
+      release_pages(ASID, VPN);
 
       for (int page = 0; page < 5; page++) begin
         if (sent_case && page != 0) begin
@@ -703,6 +735,87 @@ module gifu_upsets_tb;
       // a SENT entry's fill after the upset: by id alone, or a fill error once FREE or FILLED
       if (sent_case) begin
         expect_reported(step, 2, 1, 1);
+      end else begin
+        expect_reported(step, 5, 5, 0);
+      end
+    end
+    finish_case(name);
+  endtask
+
+  // ==========================================================================
+  // Case 3e and 3f: poisoned bit of a WAIT or SENT entry set
+  // ==========================================================================
+  // The poisoned bit sits in the state word, so setting it alone is a state
+  // parity error. A WAIT entry is then dropped at the walk queue head without
+  // a walk, and a SENT entry keeps its id until its fill, which is accepted
+  // by id alone and installs nothing. Either way the slot looks up again and
+  // walks under another id.
+  task automatic case_pmt_poisoned(input logic [1:0] state);
+    localparam logic [ASID_WIDTH-1:0] ASID = 8'h36;
+    localparam logic [VPN_WIDTH-1:0]  VPN  = 36'h0_0444_40;
+    localparam logic [PPN_WIDTH-1:0]  PPN  = 28'h0CD_EF0;
+    string name;
+    string step;
+    int    tags [5];
+    int    id;
+    int    walks_at_upset;
+    int    walk;
+    bit    sent_case;
+
+    sent_case = (state == PMT_SENT);
+    step      = $sformatf("pmt %s poisoned", sent_case ? "SENT" : "WAIT");
+    name      = $sformatf("case 3%s  PMT poisoned bit of %s", sent_case ? "f" : "e",
+                          sent_case ? "SENT" : "WAIT");
+
+    core_reset();
+    hold_entry(state, ASID, VPN, PPN, step, tags, id);
+    expect_clean(step);
+
+    if (case_errors == 0) begin
+      @(negedge core_clk);
+      walks_at_upset = walks.size();
+      g_upset.set_poisoned(id);
+      $display("  cycle %0d: poisoned bit of PMT entry %0d set by deposit", cycle, id);
+      cycles(30);
+
+      // before any walk credit returns
+      if (sent_case) begin
+        expect_that(dut.u_pmt.entry_state[id] == PMT_SENT,
+                    $sformatf("%s: entry %0d left SENT before its fill, state %0d", step, id,
+                              dut.u_pmt.entry_state[id]));
+      end else begin
+        expect_that(dut.u_pmt.entry_state[id] == PMT_FREE,
+                    $sformatf("%s: entry %0d not dropped from the walk queue, state %0d", step,
+                              id, dut.u_pmt.entry_state[id]));
+      end
+      expect_that(walks.size() == walks_at_upset,
+                  $sformatf("%s: %0d walks sent with every credit held", step,
+                            walks.size() - walks_at_upset));
+      expect_that(!transfers.exists(tags[0]),
+                  $sformatf("%s: request %0d translated with its walk held", step, tags[0]));
+      release_pages(ASID, VPN);
+
+      for (int page = 0; page < 5; page++) begin
+        if (sent_case && page != 0) begin
+          continue;
+        end
+        expect_pa(tags[page], pa_of(PPN + page, 12'h010), $sformatf("%s: page %0d", step, page));
+      end
+      walk = walk_index(ASID, VPN, walks_at_upset);
+      expect_that(walk >= 0, $sformatf("%s: the page was not walked again", step));
+      for (int index = walks_at_upset; index < walks.size(); index++) begin
+        expect_that(walks[index].id != id,
+                    $sformatf("%s: disabled entry %0d sent a walk at cycle %0d", step, id,
+                              walks[index].at));
+      end
+      expect_that(dut.u_pmt.entry_disabled[id], $sformatf("%s: entry %0d not disabled", step, id));
+      expect_that(dut.u_pmt.entry_state[id] == PMT_FREE,
+                  $sformatf("%s: entry %0d left in state %0d", step, id,
+                            dut.u_pmt.entry_state[id]));
+
+      // the poisoned SENT entry's fill counts as accepted, not as a fill error
+      if (sent_case) begin
+        expect_reported(step, 2, 2, 0);
       end else begin
         expect_reported(step, 5, 5, 0);
       end
@@ -733,6 +846,8 @@ module gifu_upsets_tb;
     case_pmt_state(PMT_WAIT, 1);
     case_pmt_state(PMT_SENT, 1);
     case_pmt_state(PMT_SENT, 0);
+    case_pmt_poisoned(PMT_WAIT);
+    case_pmt_poisoned(PMT_SENT);
 
     // The simulator finishes at the end of the time step, so the failing
     // branch must not follow the passing one
