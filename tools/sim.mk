@@ -43,3 +43,21 @@ sim4:
 
 sim4-clean:
 	rm -rf $(SIM4_DIR)
+
+# ---------------------------------------------------------------- upsets
+# The upsets test of ras (make upsets) in poppy, whatever REVISION says. The
+# deposits into flops draw poppy's warning of a second writer (row 69), which
+# is what the test intends.
+SIM4_UPSETS_F := $(SIM4_DIR)/upsets.f
+
+$(SIM4_UPSETS_F): $(DESIGN_JSON) tools/sim.mk
+	@mkdir -p $(SIM4_DIR)
+	@printf '%s\n' $(RTL_FILES) $(wildcard tb/macros/*.sv tb/cells/*.sv) \
+	  tests/upsets/gifu_upsets_tb.sv > $@
+
+.PHONY: upsets-sim4
+upsets-sim4: $(SIM4_UPSETS_F)
+	@status=0; $(POPPY) sim -f $(SIM4_UPSETS_F) +define+GIFU_RAS=1 --top gifu_upsets_tb \
+	  --timescale 1ns/1ps --threads $(SIM4_THREADS) > $(SIM4_DIR)/upsets.log 2>&1 || status=$$?; \
+	cat $(SIM4_DIR)/upsets.log; \
+	[ $$status -eq 0 ] && [ "$$(grep -v '^poppy:' $(SIM4_DIR)/upsets.log | tail -n 1)" = "UPSETS PASS" ]
