@@ -219,7 +219,8 @@ upsets-base-fails: $(UPSETS_DIR)/base/Vgifu_upsets_tb
 # run in the foreground, one revision after the other, since two function
 # runs side by side were seen to fail on their own build files under load.
 # Then, once, the proofs of mutants 91 and 94, the abstracts check on its
-# bad inputs and the upsets test of ras.
+# bad inputs, the upsets test of ras in both simulators, and the upsets test
+# of base, which must fail.
 .PHONY: ci ci-flow
 ci:
 	@mkdir -p build
@@ -235,7 +236,7 @@ ci:
 	for revision in $(REVISIONS); do \
 	  echo "==== flow of $$revision"; tail -30 build/ci-flow-$$revision.log; \
 	done; \
-	$(MAKE) -j 3 mutant91 mutant94 abstracts-cases upsets || status=1; \
+	$(MAKE) -j 3 mutant91 mutant94 abstracts-cases upsets upsets-sim4 upsets-base-fails || status=1; \
 	echo "ci: $$( [ $$status = 0 ] && echo passed || echo FAILED )"; \
 	exit $$status
 

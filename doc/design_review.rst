@@ -9,7 +9,8 @@ severity, fix and the testbench run or flow run that covers it. Rows R1 to
 R11 come from the first review, rows A1 to A5 from the second, rows F1
 to F3 from the protocol models ("Gifu-TLB protocol models", section 6), and
 rows D1 to D5 from the review of the final RTL drop ("Gifu-TLB
-specification", section 12). The
+specification", section 12), and rows U1 and U2 from the upsets testbench,
+which deposits single-bit upsets that error injection cannot reach. The
 testbench runs are those of "Gifu-TLB specification", section 13.3.
 
 .. list-table::
@@ -252,8 +253,10 @@ testbench runs are those of "Gifu-TLB specification", section 13.3.
        invalidation. The PMT state, stale and poisoned bits have their own
        parity bit, written at each change and checked every cycle.
      - testbench run ``test=ras`` (tag errors by parity bit and by flipped
-       VPN bit, demap and fill sweeps). Upsets of VALID and of the PMT state
-       cannot be injected from the ports and are not tested.
+       VPN bit, demap and fill sweeps), and the upsets testbench (``make
+       upsets``, cases 1 to 3d), which sets VALID again after a demap,
+       clears a SENT entry's stale bit and flips each PMT state bit of a
+       WAIT and a SENT entry. The base revision fails its case 1.
      - fixed, covered, passing
    * - D2
      - A miss on (ASID 3, page P) allocates entry 4, which waits for a walk
@@ -304,4 +307,29 @@ testbench runs are those of "Gifu-TLB specification", section 13.3.
      - testbench run ``test=ras`` (a 2 MB entry with a tag error and two
        PMT entries poisoned in one cycle count 3; one bad entry seen by both
        ports counts once, two count twice)
+     - fixed, covered, passing
+   * - U1
+     - A miss sends its walk and its PMT entry is SENT. An upset turns the
+       state into FILLED. The state parity poisons the entry, but a FILLED
+       entry was only freed by its own fill pass, and no fill pass comes.
+       The fill that does come is a fill error, the waiting slot is never
+       woken, and STATUS.IDLE stays 0 until a core reset.
+     - medium
+     - A FILLED entry found bad is freed in that cycle and its slots are
+       woken as by a fill. It stays disabled, and its late fill is a fill
+       error.
+     - upsets testbench, case 3d, which failed before the fix
+     - fixed, covered, passing
+   * - U2
+     - An upset sets the poisoned bit of a WAIT or SENT entry. The state
+       parity finds it, and the entry is handled as poisoned, but the count
+       took only entries that were not yet poisoned, so PARITY_ERRORS stayed
+       0 and RAS_ERROR stayed clear.
+     - low
+     - Each state word found bad counts, whether or not its poisoned bit is
+       set. A state word is bad for one cycle only, since its parity is
+       rewritten in the next.
+     - upsets testbench, cases 3e and 3f, which failed before the fix. An
+       upset that clears the bit of an entry already poisoned counts again
+       and is not tested.
      - fixed, covered, passing

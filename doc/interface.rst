@@ -727,7 +727,8 @@ entry, slot or id, the outcome or the statement that the order is free.
        another entry, or waits for any entry.
    * - ``ras``: a poisoned WAIT entry at the head of the walk queue
      - No walk is sent and no walk credit is used. The entry is freed and its
-       slots are woken, in the same cycle as a walk would have been sent.
+       slots are woken in the cycle in which it reaches the head, whether or
+       not a walk credit is free.
    * - ``ras``: a tag parity error in the cycle of a PARITY_ERRORS clear
      - The clear wins, and the error is not counted. RAS_ERROR is still set.
    * - ``ras``: a core reset with RAS_ERROR set

@@ -1168,12 +1168,12 @@ WAIT        At the head of the walk queue it is dropped without a walk,
 SENT        It keeps its id until its fill arrives, so two walks never share
             an id. The fill is accepted by its id alone, installs nothing,
             wakes the waiting slots and frees the entry.
-FILLED      It gives no data. It is freed in the cycle it is found bad, and
-            its waiting slots are woken as by a fill, because an upset of a
-            SENT entry's state can make it FILLED with no fill to come. It
-            stays disabled. A fill with its id is a fill error; a fill pass
-            already in flight for it still installs its own translation in
-            the micro-TLB.
+FILLED      It gives no data. It is FREE from the cycle after it is found
+            bad, and its waiting slots are woken as by a fill, because an
+            upset of a SENT entry's state can make it FILLED with no fill to
+            come. It stays disabled. A later fill with its id is a fill
+            error. A fill pass already in flight for it still installs its
+            own translation in the micro-TLB.
 FREE        Its state parity is bad, so it may have lost a walk in flight.
             Its waiting slots are woken as by a fill, and it stays disabled.
             A fill with its id is a fill error.
