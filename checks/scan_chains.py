@@ -120,7 +120,7 @@ def through_buffers(netlist, net, limit=64):
         master = netlist.masters.get(driver[0], "")
         if re.match(r"(BUF|HB)", master):
             net = netlist.pins[driver[0]].get("A")
-        elif master.startswith("INV"):
+        elif re.match(r"(CK)?INV", master):
             net = netlist.pins[driver[0]].get("A")
             inversions += 1
         else:
@@ -198,9 +198,9 @@ def scan_enable_tree(netlist, misses):
         while True:
             nets.add(net)
             driver = netlist.drivers.get(net)
-            if driver is None or driver[0] == "PIN" or not re.match(r"(BUF|HB|INV)", netlist.masters[driver[0]]):
+            if driver is None or driver[0] == "PIN" or not re.match(r"(BUF|HB|(CK)?INV)", netlist.masters[driver[0]]):
                 break
-            if netlist.masters[driver[0]].startswith("INV"):
+            if re.match(r"(CK)?INV", netlist.masters[driver[0]]):
                 inversions += 1
             net = netlist.pins[driver[0]].get("A")
             levels += 1
