@@ -6,6 +6,7 @@ set flow_dir    [file dirname [file normalize [info script]]]
 set stage_input $::env(RESULTS_DIR)/4_place.odb
 set corners     {ss ff}
 source $flow_dir/setup.tcl
+source $flow_dir/port_buffers.tcl
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -459,6 +460,7 @@ repair_timing -setup
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 10
 set_dont_use $delay_cells
+buffer_bare_ports BUFx2_ASAP7_75t_L
 detailed_placement
 check_placement -verbose
 

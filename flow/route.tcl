@@ -7,6 +7,7 @@ set stage_input     $::env(RESULTS_DIR)/5_cts.odb
 set corners         {ss ff}
 set clock_tree_built 1
 source $flow_dir/setup.tcl
+source $flow_dir/port_buffers.tcl
 
 set reports $results/reports
 file mkdir $reports
@@ -30,6 +31,7 @@ repair_timing -setup
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 10
 set_dont_use $delay_cells
+buffer_bare_ports BUFx2_ASAP7_75t_L
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
