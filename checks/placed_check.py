@@ -398,7 +398,7 @@ def check_scan(report, design):
         source = None
         for _ in range(32):
             source = driver.get(net)
-            if source is None or not re.match(r"(BUF|HB|INV)", components.get(source[0], {}).get("master", "")):
+            if source is None or not re.match(r"(BUF|HB|(CK)?INV)", components.get(source[0], {}).get("master", "")):
                 break
             net = net_of.get((source[0], "A"))
         stitched = source is not None and source[0] != name and (
