@@ -167,3 +167,14 @@ macros (4,226 um2) and taps (180 um2) counted in.
      - 97,878 placed, 4,302 hold
      - 18,449 flow, with macros
      - r12_stitch_by_clock.rst
+   * - r13 (ras)
+     - 74150b2
+     - whole sign-off, seed 2, stopped at its audit: electrical failed (a bare port)
+     - +111 (flow)
+     - 0
+     - +9.6 (FF, flow)
+     - 0
+     - 0 (sign-off)
+     - 76,133 (size check), 99,125 placed
+     - 18,532 flow, with macros
+     - r13_signoff_ras.rst
