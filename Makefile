@@ -36,6 +36,7 @@ include tb/bench.mk
 include model/model.mk
 include checks/mutant91/mutant91.mk
 include checks/mutant94/mutant94.mk
+include checks/mutant8/mutant8.mk
 
 # ---------------------------------------------------------------- lint
 .PHONY: lint
@@ -218,7 +219,7 @@ upsets-base-fails: $(UPSETS_DIR)/base/Vgifu_upsets_tb
 # checks) runs in the background while the function checks of the command
 # run in the foreground, one revision after the other, since two function
 # runs side by side were seen to fail on their own build files under load.
-# Then, once, the proofs of mutants 91 and 94, the abstracts check on its
+# Then, once, the proofs of mutants 8, 91 and 94, the abstracts check on its
 # bad inputs, the upsets test of ras in both simulators, and the upsets test
 # of base, which must fail.
 .PHONY: ci ci-flow
@@ -236,7 +237,7 @@ ci:
 	for revision in $(REVISIONS); do \
 	  echo "==== flow of $$revision"; tail -30 build/ci-flow-$$revision.log; \
 	done; \
-	$(MAKE) -j 3 mutant91 mutant94 abstracts-cases upsets upsets-sim4 upsets-base-fails || status=1; \
+	$(MAKE) -j 3 mutant8 mutant91 mutant94 abstracts-cases upsets upsets-sim4 upsets-base-fails || status=1; \
 	echo "ci: $$( [ $$status = 0 ] && echo passed || echo FAILED )"; \
 	exit $$status
 
