@@ -1063,6 +1063,12 @@ Other, func        400 ps        430 ps         635 ps      605 ps
 input. The other functional ports are the resets, the test pins and
 ``ras_error``.
 
+Every signal port meets a buffer before any logic, except the clocks and
+``scan_en`` and ``test_mode``, which the mode constraints hold by case
+analysis. Setup repair can remove a port's buffer when the port drives a
+single gate, so the clock tree and route stages put a buffer back on such a
+port and hold the port net, which leaves the buffer's size to the repair.
+
 11.2 Inside paths
 -----------------
 
