@@ -1785,7 +1785,7 @@ package gifu_tb_tests_pkg;
       int      both_ahead = 0;
       int      both_behind = 0;
 
-      build_world(300);
+      build_world(340);
       asid = asids[space];
       cold = small_pages[space];
       mmu.latency_min = 8;
@@ -1952,6 +1952,47 @@ package gifu_tb_tests_pkg;
         fail($sformatf("fill behind fill: lookups ahead at %0d offsets and behind at %0d, expected both",
                        both_ahead, both_behind));
       counter_expect(CNT_MULTI_HITS, 0, "fill behind fill");
+
+      // Two fills back to back (X, then Y) and a three-page request whose
+      // third page is Y's. The re-entry with Y's lanes is swept across the
+      // empty input cycle behind X's fill, so at some offset it enters between
+      // the two fills, misses in the micro-TLB and is decided while Y's entry
+      // is FILLED. It must take the fill's data there and never walk Y again.
+      for (int offset = -10; offset <= 6; offset++) begin
+        string step = $sformatf("re-entry between fills offset %0d", offset);
+        vpn_t  page_x = cold[next_cold++].base;
+        vpn_t  page_y = cold[next_cold++].base;
+        pages.delete();
+        pages.push_back(resident[(offset + 10) * 2]);
+        pages.push_back(resident[(offset + 10) * 2 + 1]);
+        foreach (pages[i])
+          send_page(asid, pages[i]);
+        drain(step, 3000);
+        mmu.hold_walks = 1'b1;
+        send_page(asid, page_x);
+        send_page(asid, page_y);
+        wait_held(2, step);
+        cycles(4);
+        pages.push_back(page_y);
+        if (offset < 0) begin
+          send(ordered_request(asid, pages));
+          cycles(-offset);
+        end
+        void'(mmu.answer_now(asid, page_x));
+        void'(mmu.answer_now(asid, page_y));
+        if (offset >= 0) begin
+          cycles(offset);
+          send(ordered_request(asid, pages));
+        end
+        mmu.hold_walks = 1'b0;
+        mmu.release_walks(1'b0);
+        drain(step, 3000);
+        wait_link_quiet(step, 3000);
+        if (mmu.walks_of(asid, page_y) != 1)
+          fail($sformatf("%s: %0d walks for Y's page, expected 1", step,
+                         mmu.walks_of(asid, page_y)));
+      end
+      quiesce("re-entry between fills");
 
       // Clear wins: a merge into the entry in the cycle its fill is dispatched
       for (int offset = -8; offset <= 4; offset++) begin
