@@ -5,10 +5,10 @@ include = ["signoff/gifu_tlb.limits.toml", "signoff/gifu_tlb_power.toml",
            "signoff/gifu_tlb_$revision.toml"]
 name    = "gifu_tlb-$revision"
 
-# The timing audit of the func mode at SS, one thread, took 63 minutes for
-# base (r10) and was stopped at the default 60 minutes for ras under load
-# (r11), so every time-out is doubled.
-patience = 6
+# The timing audit of each mode at SS runs on one thread. It took 63 minutes
+# for base (r10) and 115 minutes for ras (r15, beside a base run), against a
+# limit of 120 at patience 6, so every time-out is multiplied by ten.
+patience = 10
 
 [vars]
 revision = "base"
