@@ -178,3 +178,14 @@ macros (4,226 um2) and taps (180 um2) counted in.
      - 76,133 (size check), 99,125 placed
      - 18,532 flow, with macros
      - r13_signoff_ras.rst
+   * - r15 (ras)
+     - 11e6f54
+     - whole sign-off, seed 2, SIGNOFF FAIL (a stale fault patch; 29 checks passed)
+     - +124
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0 (sign-off)
+     - 76,112 (size check), 93,014 placed
+     - 14,131 (sign-off)
+     - r15_signoff_ras.rst

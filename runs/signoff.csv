@@ -24,12 +24,16 @@ gifu_tlb-ras,bench_multi_page_throughput_pct,100
 gifu_tlb-ras,bench_sustained_end_ns,6258
 gifu_tlb-ras,bench_sustained_start_ns,1218
 gifu_tlb-ras,bench_two_page_throughput_pct,100
-gifu_tlb-ras,cell_area_um2,14495.5
+gifu_tlb-ras,cell_area_um2,14131.1
 gifu_tlb-ras,core_area_um2,37050
 gifu_tlb-ras,die_area_um2,39299.1
-gifu_tlb-ras,hold_slack_ns,0.009755
+gifu_tlb-ras,excepted_endpoints,312
+gifu_tlb-ras,exceptions,20
+gifu_tlb-ras,hold_slack_ns,0.00952
+gifu_tlb-ras,max_delays_ns,11.0667
 gifu_tlb-ras,period_ns,1.0667
-gifu_tlb-ras,power_mw,165.641
-gifu_tlb-ras,setup_slack_ns,0.079311
-gifu_tlb-ras,synth_cells,75118
-gifu_tlb-ras,wire_length_um,782974
+gifu_tlb-ras,power_mw,166.078
+gifu_tlb-ras,setup_slack_ns,0.124349
+gifu_tlb-ras,synth_cells,76112
+gifu_tlb-ras,timed_endpoints,76924
+gifu_tlb-ras,wire_length_um,821371
