@@ -79,7 +79,7 @@ are the following.
 ===========================  ============  ============
 Flow's final figure          ras, r12      ras, r13
 ===========================  ============  ============
-Synthesized cells            75,118        76,133
+Synthesized cells            75,118        76,112
 Logic cells                  75,886        77,102
 Clock tree                   2,567         2,518
 Hold                         4,302         4,793

@@ -175,7 +175,7 @@ macros (4,226 um2) and taps (180 um2) counted in.
      - +9.6 (FF, flow)
      - 0
      - 0 (sign-off)
-     - 76,133 (size check), 99,125 placed
+     - 76,112 (size check), 99,125 placed
      - 18,532 flow, with macros
      - r13_signoff_ras.rst
    * - r15 (ras)
