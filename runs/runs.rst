@@ -178,6 +178,17 @@ macros (4,226 um2) and taps (180 um2) counted in.
      - 76,112 (size check), 99,125 placed
      - 18,532 flow, with macros
      - r13_signoff_ras.rst
+   * - r14
+     - 8190a32
+     - whole sign-off, seed 2, SIGNOFF PASS
+     - +122
+     - 0
+     - +10.3 (FF)
+     - 0
+     - 0 (sign-off)
+     - 70,691 (size check), 87,112 placed
+     - 13,483 (sign-off)
+     - r14_signoff_base.rst
    * - r15 (ras)
      - 11e6f54
      - whole sign-off, seed 2, SIGNOFF FAIL (a stale fault patch; 29 checks passed)
