@@ -17,8 +17,10 @@ in the chip floorplan. Its behaviour at the ports is specified in "Gifu-TLB
 interface", and its design in "Gifu-TLB specification".
 
 These notes give what the chip must provide around the block and what it
-receives. Figures of the ``base`` revision come from run r07, the whole
-sign-off of the routed layout of commit 1dee882.
+receives. Figures of the ``base`` revision come from its layout of run r12
+(commit 2e824c9) and the whole sign-off run r14 on it. Figures of the
+``ras`` revision come from its layout and whole sign-off run r15 (layout of
+commit fb33fdf).
 
 1.1 Outline
 -----------
@@ -110,38 +112,40 @@ reference of every port delay.
 The table below gives the arrivals of the ``base`` layout in ps after the
 edge at the pin, with the least and the most arrival of each interface in
 parentheses. The port register rows are late arrivals under the
-constraints' 5% derate (``make port-registers`` in r07). The other rows are
-the sign-off command's figures of r07. They are computed differently and lie
-about 5 to 6% lower for the same register (387.7 against 413.6 ps at SS for
-the latest request register).
+constraints' 5% derate (``make port-registers`` on the layout of r12). The
+other rows are the sign-off command's figures of r14, which are computed
+without the derate.
 
 ==================================  ====================  ====================  ====================
 Arrival                             SS                    TT                    FF
 ==================================  ====================  ====================  ====================
-Request port registers (822)        398.2 (385.6, 413.6)  315.0 (300.7, 327.3)  271.0 (255.0, 281.5)
-Translation port registers (702)    396.3 (385.2, 409.0)  313.8 (306.2, 323.0)  270.2 (258.8, 277.1)
-MMU link port registers (133)       397.7 (397.1, 398.2)  314.5 (313.7, 315.1)  269.8 (268.9, 270.5)
-``core_clk``, mean of registers     372.7                 294.8                 253.6
-``core_clk``, port skew             15.0                  13.9                  13.1
-``apb_clk``, mean of registers      176.0                 139.4                 119.8
+Request port registers (822)        393.3 (377.2, 401.1)  312.0 (299.9, 318.5)  269.1 (253.9, 275.5)
+Translation port registers (702)    392.1 (382.5, 400.7)  311.2 (304.5, 318.0)  268.5 (257.9, 275.1)
+MMU link port registers (133)       383.7 (383.1, 384.3)  304.2 (303.2, 304.9)  261.5 (260.1, 262.4)
+``core_clk``, mean of registers     373.1                 296.7                 256.3
+``core_clk``, port skew             13.4                  11.9                  15.4
+``apb_clk``, mean of registers      182.9                 145.3                 125.2
 ==================================  ====================  ====================  ====================
 
-The insertion delay is about 127 ps shorter at FF than at SS. The chip's
+The insertion delay is about 124 ps shorter at FF than at SS. The chip's
 tree must match it at every corner, because hold at the ports is judged at
-FF and setup at SS. Clock pin slew at TT is at most 29.6 ps.
+FF and setup at SS. Clock pin slew at TT is at most 28.6 ps.
 
-The ``ras`` layout's port register arrivals are given below in the same
-form (``make port-registers`` on the layout of r08). They lie within 3 ps
-of those of ``base``, so one top-level tree serves either revision. The
-sign-off command's clock figures of ``ras`` come from the timing audit that
-ran past its time-out in run r11, and are not reported yet.
+The ``ras`` layout's arrivals are given below in the same form (``make
+port-registers`` on the layout of r15, and the sign-off command's figures
+of r15). The means of each interface lie within 2.0 ps of those of
+``base``, so one top-level tree serves either revision. Clock pin slew at
+TT is at most 35.1 ps.
 
 ==================================  ====================  ====================  ====================
 Arrival                             SS                    TT                    FF
 ==================================  ====================  ====================  ====================
-Request port registers (823)        399.1 (383.4, 415.1)  315.1 (304.3, 326.6)  270.9 (259.3, 280.1)
-Translation port registers (702)    397.6 (384.5, 408.8)  314.7 (305.8, 324.6)  271.1 (262.4, 281.1)
-MMU link port registers (133)       397.3 (396.6, 397.9)  313.6 (312.9, 314.2)  268.6 (267.8, 269.2)
+Request port registers (822)        392.0 (378.2, 406.5)  310.2 (301.5, 321.9)  267.1 (256.6, 277.3)
+Translation port registers (702)    390.4 (383.0, 400.4)  309.5 (301.5, 318.2)  266.9 (255.2, 274.5)
+MMU link port registers (133)       383.0 (382.4, 383.6)  303.7 (302.6, 304.2)  261.3 (259.7, 262.0)
+``core_clk``, mean of registers     369.5                 293.3                 252.9
+``core_clk``, port skew             15.9                  14.7                  13.9
+``apb_clk``, mean of registers      173.0                 137.1                 117.6
 ==================================  ====================  ====================  ====================
 
 3 MMU link
@@ -234,15 +238,15 @@ and 18 um, and stayed within its share ("Gifu-TLB specification", section
 The limit of 3% of 0.7 V (21 mV) per rail covers the whole path from the
 bumps to the cells, so the block's drop and the chip grid's drop add. The
 specification gives each level 1.5% ("Gifu-TLB specification", section
-10.3). At r07 the block took 1.27% (8.9 mV on ``VSS``, 8.7 mV on ``VDD``)
+10.3). At r14 the block took 1.27% (8.9 mV on ``VSS``, 8.7 mV on ``VDD``)
 from its 320 feed points, at TT with the workload's activity. This leaves the
 chip's grid 1.73% (12.1 mV) from the bumps to the feed points of a ``base``
-copy. The ``ras`` revision takes the same 1.27% (8.9 mV, run r11), so the
+copy. The ``ras`` revision takes the same 1.27% (8.9 mV, run r15), so the
 chip's grid may use the same 1.73% under either revision.
 
-The analysed power was 165.7 mW at TT, so each copy draws about 237 mA on
-each rail. Of that, 127.5 mW is the SRAM macros' power from their
-typical-only views, so the power and the drop are estimates. The worst
+The analysed power was 165.1 mW at TT (``ras`` 166.1 mW), so each copy
+draws about 237 mA on each rail. Of that, 127.5 mW is the SRAM macros' power
+from their typical-only views, so the power and the drop are estimates. The worst
 points lie at the micro-TLB's data macros.
 
 6 Scan
@@ -250,9 +254,10 @@ points lie at the micro-TLB's data macros.
 
 The block has full scan with 17 chains. Chains 0 to 15 are clocked by
 ``core_clk`` and stitched by location, each along one lane column with a
-strip of the centre column. Chain 16 is clocked by ``apb_clk``. In ``base``
-the core chains hold 1,111 or 1,112 flops and chain 16 holds 84. The chain
-lengths of ``ras`` are 1,126 or 1,127 and 84. The scan pins are the following.
+strip of the centre column, with the flops of each part grouped by clock
+net so that few shift hops cross between clock gates. Chain 16 is clocked by
+``apb_clk``. In ``base`` the core chains hold 1,111 or 1,112 flops and chain
+16 holds 84. The chain lengths of ``ras`` are 1,126 or 1,127 and 84. The scan pins are the following.
 
 =================  ===  =====  =============================================
 Port               Dir  Width  Use
@@ -281,8 +286,8 @@ receiver on another clock must synchronize it.
 
 In ``base`` the pin is tied low through its flop, which loads 0 at every
 ``core_clk`` edge. In ``ras`` it follows STATUS.RAS_ERROR. It is set by a tag
-parity error in the micro-TLB or the pending-miss table and stays set until
-a core reset. An APB reset does not clear it, and data parity errors do not
+parity error in the micro-TLB or the pending-miss table, or by a bad state
+word in the pending-miss table, and stays set until a core reset. An APB reset does not clear it, and data parity errors do not
 set it. In both revisions the flop sits in a scan chain, so the pin carries
 chain data during shift and must be ignored while ``test_mode`` is 1.
 
@@ -330,14 +335,15 @@ and layers
 SRAM macros                     21                         the same
 Port timing budgets             "Gifu-TLB specification",  the same
                                 section 11.1
-Synthesized cells               70,691 (r07)               75,118 (r08), about 4,000
+Synthesized cells               70,691 (r07)               76,112 (r15), about 4,000
                                                            more planned
-Starting utilization            43.50% (r06)               45.15% (r08), at most 48%
+Starting utilization            43.50% (r06)               45.27% (r15), at most 48%
 ID.REVISION                     0                          1
 ``ras_error``                   tied low                   sticky tag parity error
 PARITY_ERRORS                   data parity errors on      also each micro-TLB entry
                                 hits, per port             found with a tag error and
-                                                           each PMT entry poisoned
+                                                           each PMT entry poisoned or
+                                                           found with a bad state
 ERR_INJECT bits 1 to 4          read 0                     tag error injection
 ==============================  =========================  ==============================
 
@@ -372,7 +378,8 @@ File                                Contents
 ==================================  ==================================================
 
 ``make views`` also compares every pin of the abstract with the routed DEF.
-On the ``base`` layout of r07 all 1,781 pins with their 1,939 shapes match.
+On the layouts of r12 (``base``) and r15 (``ras``) all 1,781 pins with
+their 1,939 shapes match.
 
 9.2 Abstract and layout
 -----------------------
@@ -403,7 +410,7 @@ clock. Timing through the SRAM macros rests on their typical-only views and
 is an estimate.
 
 The SS model was timed against flat timing of the routed ``base`` layout of
-r07 (``make model-ports``) on one input and one output of each interface.
+r12 (``make model-ports``) on one input and one output of each interface.
 An input's figure is the setup that it needs before the capturing edge at
 the clock pin, and an output's figure is its latest arrival after the
 launching edge at the clock pin. The results are given below.
@@ -411,31 +418,32 @@ launching edge at the clock pin. The results are given below.
 ===========  ==================  ===============  ==========  =========  ===============
 Interface    Port                Check            Model (ps)  Flat (ps)  Difference (ps)
 ===========  ==================  ===============  ==========  =========  ===============
-request      ``req_valid``       setup            98.3        98.3       0.0
-request      ``req_ready``       clock to output  605.5       605.0      0.5
-translation  ``xl_ready``        setup            100.1       100.1      0.0
-translation  ``xl_valid``        clock to output  553.5       553.2      0.3
-MMU link     ``mmu_resp_valid``  setup            -130.2      -130.2     0.0
-MMU link     ``mmu_walk_valid``  clock to output  507.5       507.2      0.3
-APB          ``apb_psel``        setup            373.2       373.9      -0.7
-APB          ``apb_prdata[0]``   clock to output  707.8       707.1      0.7
+request      ``req_valid``       setup            49.7        49.7       0.0
+request      ``req_ready``       clock to output  610.5       610.4      0.1
+translation  ``xl_ready``        setup            109.6       109.7      -0.1
+translation  ``xl_valid``        clock to output  618.1       617.5      0.6
+MMU link     ``mmu_resp_valid``  setup            -140.6      -140.6     0.0
+MMU link     ``mmu_walk_valid``  clock to output  532.9       532.3      0.6
+APB          ``apb_psel``        setup            368.1       369.0      -0.9
+APB          ``apb_prdata[0]``   clock to output  727.4       726.7      0.7
 ===========  ==================  ===============  ==========  =========  ===============
 
-The model agrees with flat timing within 0.7 ps. The setup of
+The model agrees with flat timing within 0.9 ps. The setup of
 ``mmu_resp_valid`` is negative because its register takes the clock about
-400 ps after the pin. The same comparison on the ``ras`` layout of r08 is given below.
+380 ps after the pin. The same comparison on the ``ras`` layout of r15 is
+given below. It agrees within 1.2 ps.
 
 =============  ====================  ===============  ==========  =========  ==========
 Interface      Port                  Check            Model (ps)  Flat (ps)  Difference
 =============  ====================  ===============  ==========  =========  ==========
-request        ``req_valid``         setup            91.1        91.1       0.0
-request        ``req_ready``         clock to output  591.7       591.3      0.4
-translation    ``xl_ready``          setup            97.3        97.3       0.0
-translation    ``xl_valid``          clock to output  554.0       553.5      0.5
-MMU link       ``mmu_resp_valid``    setup            -132.4      -132.4     0.0
-MMU link       ``mmu_walk_valid``    clock to output  546.5       546.0      0.5
-APB            ``apb_psel``          setup            366.5       366.5      0.0
-APB            ``apb_prdata[0]``     clock to output  751.7       751.0      0.7
+request        ``req_valid``         setup            82.7        82.7       0.0
+request        ``req_ready``         clock to output  573.1       572.6      0.5
+translation    ``xl_ready``          setup            86.4        86.5       -0.1
+translation    ``xl_valid``          clock to output  534.6       534.3      0.3
+MMU link       ``mmu_resp_valid``    setup            -118.9      -118.9     0.0
+MMU link       ``mmu_walk_valid``    clock to output  535.8       535.5      0.3
+APB            ``apb_psel``          setup            407.8       407.8      0.0
+APB            ``apb_prdata[0]``     clock to output  824.5       823.3      1.2
 =============  ====================  ===============  ==========  =========  ==========
 
 9.4 Parasitics and constraints
@@ -459,6 +467,6 @@ and shapes, the supply pins, and at each corner the pin lists, directions
 and clock pins of the timing models. It prints each difference and fails on
 any. It has been seen to fail on an abstract with one pin moved and on one
 with a pin missing (``make abstracts-cases``). When it passes, the chip may
-swap one revision for the other in the floorplan. On the views of r10 (``base``)
-and r08 (``ras``) it reports a match: 1,781 pins, size 434.484 x 90.450 um,
-and the same Liberty pins at SS, TT and FF.
+swap one revision for the other in the floorplan. On the views of r12
+(``base``) and r15 (``ras``) it reports a match: 1,781 pins, size 434.484 x
+90.450 um, and the same Liberty pins at SS, TT and FF.
