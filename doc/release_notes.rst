@@ -13,7 +13,8 @@ pins and 21 SRAM macros, and either can take the block's place in the
 floorplan. How to use the views is given in "Gifu-TLB integration notes".
 
 This is a draft. It becomes the release note when both revisions have
-passed sign-off, and the release commit is then named here.
+passed the release runs of the sign-off command, and the release commit is
+then named here.
 
 2 Contents
 ==========
@@ -43,11 +44,17 @@ The sign-off verdict of each revision is given below.
 ==========  ====================  =============================================
 Revision    Verdict               Run
 ==========  ====================  =============================================
-``base``    SIGNOFF PASS          r10 (and r07), layout of commit 1dee882, RTL
-                                  of commit 53489cf
-``ras``     not yet signed off    r11 passed 25 checks and failed four on a
-                                  timing audit that ran past its time-out
+``base``    SIGNOFF PASS          r14 (seed 2), layout of r12 (commit 2e824c9),
+                                  RTL of commit 53489cf
+``ras``     SIGNOFF FAIL          r15 (seed 2), layout of commit fb33fdf, RTL
+                                  of commit 72b1280: 29 checks passed, and the
+                                  faults check met a planted patch that no
+                                  longer applied (fixed since)
 ==========  ====================  =============================================
+
+Both verdicts come from runs before the release runs. A whole run of
+``ras`` and the release runs (``signoff run --release`` on both revisions
+from a clean checkout of the release commit) are still to come.
 
 4 Known weak points
 ===================
@@ -61,11 +68,20 @@ The following limits are known at this release.
   equivalent at the MMU link's outputs, not at the block's ports, and
   mutant 94 is proved to leave the PMT's state unchanged. Mutant 102 (103
   in ``ras``) holds a counter's clock gate open and changes only power.
-* Upsets of VALID and of the PMT state bits in ``ras`` are covered by
-  parity but cannot be injected from the ports, so they are not tested.
+  Of the mutants drawn with seed 2, mutant 8 of ``ras`` is proved
+  equivalent at the APB port under the APB rules, and mutant 27 is killed by
+  a directed hazards case that reaches its window at 2 of 17 offsets. In
+  ``base`` the same two (6 and 7) and mutant 8, a data parity error on port
+  0 that no longer invalidates its entry, still survive the command's run.
+* In ``ras``, upsets of VALID and of the PMT state bits are tested by
+  deposit in the RTL (``make upsets``), not from the ports. An upset that
+  makes a FREE PMT entry look WAIT or SENT keeps STATUS.IDLE at 0 until a
+  core reset ("Gifu-TLB specification", section 12.6). An upset that clears
+  the poisoned bit of an entry already poisoned is not tested.
 * The SRAM macros have typical-only views, so slack through them, their
   power and the static drop are estimates.
-* The sign-off DRC samples windows of the die. At r10 and r11 it ran on 88
-  of 440.
-* The synthesized count of 70,691 cells (``base``, r10) is 41% above the
-  estimate of 50,000 cells, and ``ras`` adds 4,427.
+* The sign-off DRC samples windows of the die. At r14 and r15 it ran on
+  88 of 440, drawn with seed 2.
+* The synthesized count of 70,691 cells (``base``) is 41% above the
+  estimate of 50,000 cells, and ``ras`` adds 5,421 against the 4,000
+  planned.
