@@ -1785,7 +1785,7 @@ package gifu_tb_tests_pkg;
       int      both_ahead = 0;
       int      both_behind = 0;
 
-      build_world(340);
+      build_world(450);
       asid = asids[space];
       cold = small_pages[space];
       mmu.latency_min = 8;
@@ -1958,39 +1958,87 @@ package gifu_tb_tests_pkg;
       // empty input cycle behind X's fill, so at some offset it enters between
       // the two fills, misses in the micro-TLB and is decided while Y's entry
       // is FILLED. It must take the fill's data there and never walk Y again.
-      for (int offset = -10; offset <= 6; offset++) begin
-        string step = $sformatf("re-entry between fills offset %0d", offset);
-        vpn_t  page_x = cold[next_cold++].base;
-        vpn_t  page_y = cold[next_cold++].base;
-        pages.delete();
-        pages.push_back(resident[(offset + 10) * 2]);
-        pages.push_back(resident[(offset + 10) * 2 + 1]);
-        foreach (pages[i])
-          send_page(asid, pages[i]);
-        drain(step, 3000);
-        mmu.hold_walks = 1'b1;
-        send_page(asid, page_x);
-        send_page(asid, page_y);
-        wait_held(2, step);
-        cycles(4);
-        pages.push_back(page_y);
-        if (offset < 0) begin
-          send(ordered_request(asid, pages));
-          cycles(-offset);
+      //
+      // The rule holds for every PMT entry, so the sweep is repeated while
+      // Y's entry moves through the table. Round r first fills r rounded down
+      // to even entries with misses on other pages and allocates Y ahead of X
+      // in even rounds and behind it in odd ones. The other walks are answered
+      // only once all these misses have been decided, so that no entry frees
+      // before Y's is taken. Each step starts from an emptied micro-TLB, so
+      // the same pages miss again.
+      begin
+        logic [PMT_ENTRIES-1:0] y_ids = '0;
+
+        for (int round = 0; round < PMT_ENTRIES; round++) begin
+          vpn_t page_x = cold[next_cold++].base;
+          vpn_t page_y = cold[next_cold++].base;
+          vpn_t others[$];
+
+          for (int i = 0; i < (round & ~1); i++)
+            others.push_back(cold[next_cold++].base);
+          for (int offset = -10; offset <= 6; offset++) begin
+            string      step = $sformatf("re-entry between fills round %0d offset %0d", round, offset);
+            int         y_walks = mmu.walks_of(asid, page_y);
+            logic [3:0] x_id;
+            logic [3:0] y_id;
+            bit         both_held = 1'b0;
+
+            // hits for the first two pages
+            wait_demap(mmu.demap(KIND_DEMAP_ALL, '0, '0, SIZE_4K), step);
+            pages.delete();
+            pages.push_back(resident[(offset + 10) * 2]);
+            pages.push_back(resident[(offset + 10) * 2 + 1]);
+            foreach (pages[i])
+              send_page(asid, pages[i]);
+            drain(step, 3000);
+
+            // X and Y held behind the other entries
+            mmu.hold_walks = 1'b1;
+            foreach (others[i])
+              send_page(asid, others[i]);
+            send_page(asid, round[0] ? page_x : page_y);
+            send_page(asid, round[0] ? page_y : page_x);
+            wait_accepted();
+            cycles(16);
+            for (int wait_cycles = 0; wait_cycles < 1000 && !both_held; wait_cycles++) begin
+              foreach (others[i])
+                void'(mmu.answer_now(asid, others[i]));
+              both_held = mmu.find_walk(asid, page_x, x_id) && mmu.find_walk(asid, page_y, y_id);
+              if (!both_held)
+                cycles(1);
+            end
+            if (!both_held)
+              fail($sformatf("%s: walks of X and Y not both held", step));
+            y_ids[y_id] = 1'b1;
+            for (int wait_cycles = 0; wait_cycles < 1000 && board.outstanding() > 2; wait_cycles++)
+              cycles(1);
+            if (board.outstanding() > 2)
+              fail($sformatf("%s: %0d requests undelivered besides X and Y", step,
+                             board.outstanding() - 2));
+            cycles(4);
+
+            // fills of X and Y, with the request swept around them
+            pages.push_back(page_y);
+            if (offset < 0) begin
+              send(ordered_request(asid, pages));
+              cycles(-offset);
+            end
+            void'(mmu.answer_now(asid, page_x));
+            void'(mmu.answer_now(asid, page_y));
+            if (offset >= 0) begin
+              cycles(offset);
+              send(ordered_request(asid, pages));
+            end
+            mmu.hold_walks = 1'b0;
+            mmu.release_walks(1'b0);
+            drain(step, 3000);
+            wait_link_quiet(step, 3000);
+            if (mmu.walks_of(asid, page_y) - y_walks != 1)
+              fail($sformatf("%s: %0d walks for Y's page (id %0d), expected 1", step,
+                             mmu.walks_of(asid, page_y) - y_walks, y_id));
+          end
         end
-        void'(mmu.answer_now(asid, page_x));
-        void'(mmu.answer_now(asid, page_y));
-        if (offset >= 0) begin
-          cycles(offset);
-          send(ordered_request(asid, pages));
-        end
-        mmu.hold_walks = 1'b0;
-        mmu.release_walks(1'b0);
-        drain(step, 3000);
-        wait_link_quiet(step, 3000);
-        if (mmu.walks_of(asid, page_y) != 1)
-          fail($sformatf("%s: %0d walks for Y's page, expected 1", step,
-                         mmu.walks_of(asid, page_y)));
+        $display("re-entry between fills: Y's page walked under ids %016b", y_ids);
       end
       quiesce("re-entry between fills");
 
