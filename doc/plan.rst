@@ -1375,6 +1375,15 @@ reads, and all runs together stay under 40 seconds.
        MULTI_HITS stays 0. The sweep must see Q's lookup both ahead of the
        fill (Q hits) and behind it (Q is walked again).
      - F2
+   * - Re-entry between fills
+     - ``test=hazards``
+     - Fills of pages X and Y dispatched back to back, and a request of
+       three pages with Y last in leader order, swept over 17 cycles around
+       the fills so that its re-entry is decided while Y's entry is FILLED.
+       The sweep is repeated in 16 rounds, each with more entries taken by
+       other misses first, so that Y's walk moves through the PMT ids. Y's
+       page is walked exactly once in each step.
+     - FILLED lifetime of section 5.2
    * - First walk after reset
      - ``test=reset``
      - A core reset in mid-traffic, with the MMU port model leaving reset 4
