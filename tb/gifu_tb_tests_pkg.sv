@@ -2193,20 +2193,57 @@ package gifu_tb_tests_pkg;
     endtask
 
     // ------------------------------------------------------------ data parity
+    // Each fill takes the lowest invalid entry, so the pages below go to
+    // entries 0 upward, each with injected data parity. The fill's replay
+    // fails parity on port 0 alone and walks again. A second request for the
+    // page, sent while that walk is held, must miss on the dropped entry and
+    // merge, with no second error. The repair fill rewrites the page's entry
+    // whether or not it was dropped, so only a lookup ahead of it shows the
+    // drop.
     task ras_data_parity();
-      string      step = "data parity";
+      string      step = "data parity on port 0";
       logic [7:0] asid = asids[ras_space];
-      vpn_t       page = fresh_page();
+      vpn_t       pages[$];
+      int         errors;
+      int         errors_before = 0;
 
       ras_restart(step);
-      inject(INJECT_DATA_PARITY);
-      send_page(asid, page);
-      quiesce(step);
-      send_page(asid, page);
-      quiesce(step);
-      counts_expect(step, '{CNT_PARITY_ERRORS: 1, CNT_WALKS: 2, CNT_FILLS: 2, CNT_MULTI_HITS: 0,
+      for (int entry = 0; entry < tlb_entries; entry++) begin
+        string where = $sformatf("%s, entry %0d", step, entry);
+
+        pages.push_back(fresh_page());
+        inject(INJECT_DATA_PARITY);
+        mmu.hold_walks = 1'b1;
+        send_page(asid, pages[entry]);
+        wait_held(1, where);
+        mmu.release_one();
+        wait_held(1, {where, ", walk after the error"});
+
+        send_page(asid, pages[entry]);
+        wait_accepted();
+        cycles(24);
+        counter_read(CNT_PARITY_ERRORS, errors);
+        if (errors != errors_before + 1)
+          fail($sformatf("%s: %0d parity errors, expected 1", where, errors - errors_before));
+        errors_before = errors;
+        mmu.release_walks(1'b0);
+        quiesce(where);
+      end
+      counts_expect(step, '{CNT_REQUESTS: 2 * tlb_entries, CNT_LOOKUPS: 5 * tlb_entries,
+                            CNT_HITS: 2 * tlb_entries, CNT_ALLOCATIONS: 2 * tlb_entries,
+                            CNT_MERGES: tlb_entries, CNT_WALKS: 2 * tlb_entries,
+                            CNT_FILLS: 2 * tlb_entries, CNT_MULTI_HITS: 0,
+                            CNT_PARITY_ERRORS: tlb_entries, CNT_FILL_ERRORS: 0,
+                            CNT_REPLAYS: 3 * tlb_entries, CNT_TRANSFERS: 2 * tlb_entries,
                             default: -1});
       status_expect(step, 1'b0);
+
+      // every repaired entry hits
+      foreach (pages[i])
+        send_page(asid, pages[i]);
+      quiesce(step);
+      counts_expect({step, ", repaired"}, '{CNT_HITS: 3 * tlb_entries, CNT_WALKS: 2 * tlb_entries,
+                                            CNT_PARITY_ERRORS: tlb_entries, default: -1});
     endtask
 
     // ------------------------------------------------------------ port 0
@@ -3257,6 +3294,7 @@ package gifu_tb_tests_pkg;
       mmu.latency_max = 20;
       if (revision == 0) begin
         ras_base();
+        ras_data_parity();
         ras_fill_ids();
         return;
       end
