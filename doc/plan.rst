@@ -1335,6 +1335,13 @@ reads, and all runs together stay under 40 seconds.
        bypass and data parity injection. In ``ras``, TLB and PMT tag errors
        by parity bit and by flipped VPN bit, on SENT entries.
      - R5, A3
+   * - Data parity
+     - ``test=ras``
+     - In both revisions, injected data parity in each micro-TLB entry in
+       turn, found by the fill's replay on port 0 alone. A second lookup of
+       the page while the repair walk is held misses and merges without a
+       second error, and every repaired entry hits afterwards.
+     - data parity rule of section 2.2
    * - Tag parity
      - ``test=ras``
      - In ``ras``: a tag error on port 0, on port 1 and on both ports in one
