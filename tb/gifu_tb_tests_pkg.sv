@@ -2246,6 +2246,82 @@ package gifu_tb_tests_pkg;
                                             CNT_PARITY_ERRORS: tlb_entries, default: -1});
     endtask
 
+    // ------------------------------------------------------------ data parity, port 1
+    // A request of two fresh pages holds both walks. The bad page is answered
+    // first in the first sweep and last in the second, so its fill takes the
+    // even entries and then the odd ones. The replay after the last fill looks
+    // up the good page on port 0 and the bad page on port 1, so the error is
+    // met on port 1 alone. A lookup of the bad page on port 0 while the repair
+    // walk is held must then miss and merge, with no second error.
+    task ras_data_parity_port1();
+      logic [7:0] asid = asids[ras_space];
+      int         pairs = tlb_entries / 2;
+      int         errors;
+      int         errors_before;
+
+      for (int sweep = 0; sweep < 2; sweep++) begin
+        string half = (sweep == 0) ? "even" : "odd";
+        string step = {"data parity on port 1, ", half, " entries"};
+        vpn_t  good[$];
+        vpn_t  bad[$];
+
+        ras_restart(step);
+        errors_before = 0;
+        for (int pair = 0; pair < pairs; pair++) begin
+          string where = $sformatf("%s, entry %0d", step, 2 * pair + sweep);
+          vpn_t  pages[$];
+
+          good.push_back(fresh_page());
+          bad.push_back(fresh_page());
+          pages.push_back(good[pair]);
+          pages.push_back(bad[pair]);
+          mmu.hold_walks = 1'b1;
+          send(ordered_request(asid, pages));
+          wait_held(2, where);
+          if (sweep == 0) begin
+            inject(INJECT_DATA_PARITY);
+            void'(mmu.answer_now(asid, bad[pair]));
+            cycles(20);
+            void'(mmu.answer_now(asid, good[pair]));
+          end else begin
+            void'(mmu.answer_now(asid, good[pair]));
+            cycles(20);
+            inject(INJECT_DATA_PARITY);
+            void'(mmu.answer_now(asid, bad[pair]));
+          end
+          wait_held(1, {where, ", walk after the error"});
+
+          send_page(asid, bad[pair]);
+          wait_accepted();
+          cycles(24);
+          counter_read(CNT_PARITY_ERRORS, errors);
+          if (errors != errors_before + 1)
+            fail($sformatf("%s: %0d parity errors, expected 1", where, errors - errors_before));
+          errors_before = errors;
+          mmu.release_walks(1'b0);
+          quiesce(where);
+        end
+        counts_expect(step, '{CNT_REQUESTS: 2 * pairs, CNT_LOOKUPS: 7 * pairs,
+                              CNT_HITS: 3 * pairs, CNT_ALLOCATIONS: 3 * pairs,
+                              CNT_MERGES: pairs, CNT_WALKS: 3 * pairs, CNT_FILLS: 3 * pairs,
+                              CNT_MULTI_HITS: 0, CNT_PARITY_ERRORS: pairs,
+                              CNT_FILL_ERRORS: 0, CNT_REPLAYS: 3 * pairs,
+                              CNT_TRANSFERS: 3 * pairs, default: -1});
+        status_expect(step, 1'b0);
+
+        // every pair hits after the repair
+        foreach (bad[i]) begin
+          vpn_t pages[$];
+          pages.push_back(good[i]);
+          pages.push_back(bad[i]);
+          send(ordered_request(asid, pages));
+        end
+        quiesce(step);
+        counts_expect({step, ", repaired"}, '{CNT_HITS: 5 * pairs, CNT_WALKS: 3 * pairs,
+                                              CNT_PARITY_ERRORS: pairs, default: -1});
+      end
+    endtask
+
     // ------------------------------------------------------------ port 0
     task ras_port0();
       string      step = "tag error on port 0";
@@ -3295,11 +3371,13 @@ package gifu_tb_tests_pkg;
       if (revision == 0) begin
         ras_base();
         ras_data_parity();
+        ras_data_parity_port1();
         ras_fill_ids();
         return;
       end
       ras_registers();
       ras_data_parity();
+      ras_data_parity_port1();
       ras_port0();
       ras_port1();
       ras_both_ports_one_entry();
