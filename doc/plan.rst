@@ -1340,7 +1340,10 @@ reads, and all runs together stay under 40 seconds.
      - In both revisions, injected data parity in each micro-TLB entry in
        turn, found by the fill's replay on port 0 alone. A second lookup of
        the page while the repair walk is held misses and merges without a
-       second error, and every repaired entry hits afterwards.
+       second error, and every repaired entry hits afterwards. The same
+       again on port 1 alone, in each entry in turn: the replay of a
+       two-page request carries a clean page on port 0 and the bad page on
+       port 1.
      - data parity rule of section 2.2
    * - Tag parity
      - ``test=ras``
