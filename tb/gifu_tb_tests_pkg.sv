@@ -2241,20 +2241,133 @@ package gifu_tb_tests_pkg;
     endtask
 
     // ------------------------------------------------------------ data parity
+    // Each fill takes the lowest invalid entry, so the pages below go to
+    // entries 0 upward, each with injected data parity. The fill's replay
+    // fails parity on port 0 alone and walks again. A second request for the
+    // page, sent while that walk is held, must miss on the dropped entry and
+    // merge, with no second error. The repair fill rewrites the page's entry
+    // whether or not it was dropped, so only a lookup ahead of it shows the
+    // drop.
     task ras_data_parity();
-      string      step = "data parity";
+      string      step = "data parity on port 0";
       logic [7:0] asid = asids[ras_space];
-      vpn_t       page = fresh_page();
+      vpn_t       pages[$];
+      int         errors;
+      int         errors_before = 0;
 
       ras_restart(step);
-      inject(INJECT_DATA_PARITY);
-      send_page(asid, page);
-      quiesce(step);
-      send_page(asid, page);
-      quiesce(step);
-      counts_expect(step, '{CNT_PARITY_ERRORS: 1, CNT_WALKS: 2, CNT_FILLS: 2, CNT_MULTI_HITS: 0,
+      for (int entry = 0; entry < tlb_entries; entry++) begin
+        string where = $sformatf("%s, entry %0d", step, entry);
+
+        pages.push_back(fresh_page());
+        inject(INJECT_DATA_PARITY);
+        mmu.hold_walks = 1'b1;
+        send_page(asid, pages[entry]);
+        wait_held(1, where);
+        mmu.release_one();
+        wait_held(1, {where, ", walk after the error"});
+
+        send_page(asid, pages[entry]);
+        wait_accepted();
+        cycles(24);
+        counter_read(CNT_PARITY_ERRORS, errors);
+        if (errors != errors_before + 1)
+          fail($sformatf("%s: %0d parity errors, expected 1", where, errors - errors_before));
+        errors_before = errors;
+        mmu.release_walks(1'b0);
+        quiesce(where);
+      end
+      counts_expect(step, '{CNT_REQUESTS: 2 * tlb_entries, CNT_LOOKUPS: 5 * tlb_entries,
+                            CNT_HITS: 2 * tlb_entries, CNT_ALLOCATIONS: 2 * tlb_entries,
+                            CNT_MERGES: tlb_entries, CNT_WALKS: 2 * tlb_entries,
+                            CNT_FILLS: 2 * tlb_entries, CNT_MULTI_HITS: 0,
+                            CNT_PARITY_ERRORS: tlb_entries, CNT_FILL_ERRORS: 0,
+                            CNT_REPLAYS: 3 * tlb_entries, CNT_TRANSFERS: 2 * tlb_entries,
                             default: -1});
       status_expect(step, 1'b0);
+
+      // every repaired entry hits
+      foreach (pages[i])
+        send_page(asid, pages[i]);
+      quiesce(step);
+      counts_expect({step, ", repaired"}, '{CNT_HITS: 3 * tlb_entries, CNT_WALKS: 2 * tlb_entries,
+                                            CNT_PARITY_ERRORS: tlb_entries, default: -1});
+    endtask
+
+    // ------------------------------------------------------------ data parity, port 1
+    // A request of two fresh pages holds both walks. The bad page is answered
+    // first in the first sweep and last in the second, so its fill takes the
+    // even entries and then the odd ones. The replay after the last fill looks
+    // up the good page on port 0 and the bad page on port 1, so the error is
+    // met on port 1 alone. A lookup of the bad page on port 0 while the repair
+    // walk is held must then miss and merge, with no second error.
+    task ras_data_parity_port1();
+      logic [7:0] asid = asids[ras_space];
+      int         pairs = tlb_entries / 2;
+      int         errors;
+      int         errors_before;
+
+      for (int sweep = 0; sweep < 2; sweep++) begin
+        string half = (sweep == 0) ? "even" : "odd";
+        string step = {"data parity on port 1, ", half, " entries"};
+        vpn_t  good[$];
+        vpn_t  bad[$];
+
+        ras_restart(step);
+        errors_before = 0;
+        for (int pair = 0; pair < pairs; pair++) begin
+          string where = $sformatf("%s, entry %0d", step, 2 * pair + sweep);
+          vpn_t  pages[$];
+
+          good.push_back(fresh_page());
+          bad.push_back(fresh_page());
+          pages.push_back(good[pair]);
+          pages.push_back(bad[pair]);
+          mmu.hold_walks = 1'b1;
+          send(ordered_request(asid, pages));
+          wait_held(2, where);
+          if (sweep == 0) begin
+            inject(INJECT_DATA_PARITY);
+            void'(mmu.answer_now(asid, bad[pair]));
+            cycles(20);
+            void'(mmu.answer_now(asid, good[pair]));
+          end else begin
+            void'(mmu.answer_now(asid, good[pair]));
+            cycles(20);
+            inject(INJECT_DATA_PARITY);
+            void'(mmu.answer_now(asid, bad[pair]));
+          end
+          wait_held(1, {where, ", walk after the error"});
+
+          send_page(asid, bad[pair]);
+          wait_accepted();
+          cycles(24);
+          counter_read(CNT_PARITY_ERRORS, errors);
+          if (errors != errors_before + 1)
+            fail($sformatf("%s: %0d parity errors, expected 1", where, errors - errors_before));
+          errors_before = errors;
+          mmu.release_walks(1'b0);
+          quiesce(where);
+        end
+        counts_expect(step, '{CNT_REQUESTS: 2 * pairs, CNT_LOOKUPS: 7 * pairs,
+                              CNT_HITS: 3 * pairs, CNT_ALLOCATIONS: 3 * pairs,
+                              CNT_MERGES: pairs, CNT_WALKS: 3 * pairs, CNT_FILLS: 3 * pairs,
+                              CNT_MULTI_HITS: 0, CNT_PARITY_ERRORS: pairs,
+                              CNT_FILL_ERRORS: 0, CNT_REPLAYS: 3 * pairs,
+                              CNT_TRANSFERS: 3 * pairs, default: -1});
+        status_expect(step, 1'b0);
+
+        // every pair hits after the repair
+        foreach (bad[i]) begin
+          vpn_t pages[$];
+          pages.push_back(good[i]);
+          pages.push_back(bad[i]);
+          send(ordered_request(asid, pages));
+        end
+        quiesce(step);
+        counts_expect({step, ", repaired"}, '{CNT_HITS: 5 * pairs, CNT_WALKS: 3 * pairs,
+                                              CNT_PARITY_ERRORS: pairs, default: -1});
+      end
     endtask
 
     // ------------------------------------------------------------ port 0
@@ -3305,11 +3418,14 @@ package gifu_tb_tests_pkg;
       mmu.latency_max = 20;
       if (revision == 0) begin
         ras_base();
+        ras_data_parity();
+        ras_data_parity_port1();
         ras_fill_ids();
         return;
       end
       ras_registers();
       ras_data_parity();
+      ras_data_parity_port1();
       ras_port0();
       ras_port1();
       ras_both_ports_one_entry();
