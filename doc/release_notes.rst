@@ -68,11 +68,13 @@ The following limits are known at this release.
   equivalent at the MMU link's outputs, not at the block's ports, and
   mutant 94 is proved to leave the PMT's state unchanged. Mutant 102 (103
   in ``ras``) holds a counter's clock gate open and changes only power.
-  Of the mutants drawn with seed 2, mutant 8 of ``ras`` is proved
-  equivalent at the APB port under the APB rules, and mutant 27 is killed by
-  a directed hazards case that reaches its window at 2 of 17 offsets. In
-  ``base`` the same two (6 and 7) and mutant 8, a data parity error on port
-  0 that no longer invalidates its entry, still survive the command's run.
+  Of the mutants drawn with seed 2, mutant 7 of ``base`` (8 of ``ras``)
+  is proved equivalent at the APB port under the APB rules. Mutant 6 of
+  ``base`` (27 of ``ras``) is killed by a directed hazards case that
+  reaches its window at 2 of 17 offsets in each of 16 rounds, and mutant 8
+  of ``base`` by the data parity case of the ras run. These two kills were
+  shown on a rebuild of the command's mutated netlists against the
+  testbench, not by a run of the command with seed 2.
 * In ``ras``, upsets of VALID and of the PMT state bits are tested by
   deposit in the RTL (``make upsets``), not from the ports. An upset that
   makes a FREE PMT entry look WAIT or SENT keeps STATUS.IDLE at 0 until a
