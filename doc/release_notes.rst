@@ -12,9 +12,8 @@ adds tag parity for the data-centre SKU. Both share one outline, one set of
 pins and 21 SRAM macros, and either can take the block's place in the
 floorplan. How to use the views is given in "Gifu-TLB integration notes".
 
-This is a draft. It becomes the release note when both revisions have
-passed the release runs of the sign-off command, and the release commit is
-then named here.
+Release 1.0 is commit 699e404. Both revisions passed the release runs of
+the sign-off command on a clean clone of that commit.
 
 2 Contents
 ==========
@@ -39,22 +38,27 @@ each run and the figures of the recorded sign-off runs.
 3 Sign-off
 ==========
 
-The sign-off verdict of each revision is given below.
+The sign-off verdict of each revision is given below. Both runs used the
+default seed and the release bars, with nothing pending, on layouts that the
+release commit rebuilds byte-identical.
 
 ==========  ====================  =============================================
 Revision    Verdict               Run
 ==========  ====================  =============================================
-``base``    SIGNOFF PASS          r14 (seed 2), layout of r12 (commit 2e824c9),
-                                  RTL of commit 53489cf
-``ras``     SIGNOFF FAIL          r15 (seed 2), layout of commit fb33fdf, RTL
-                                  of commit 72b1280: 29 checks passed, and the
-                                  faults check met a planted patch that no
-                                  longer applied (fixed since)
+``base``    SIGNOFF PASS          r17, release run at commit 699e404, layout
+                                  of r12 (commit 2e824c9), RTL of the freeze
+                                  (commit 53489cf)
+``ras``     SIGNOFF PASS          r16, release run at commit 699e404, layout
+                                  of commit fb33fdf, RTL of commit 72b1280
 ==========  ====================  =============================================
 
-Both verdicts come from runs before the release runs. A whole run of
-``ras`` and the release runs (``signoff run --release`` on both revisions
-from a clean checkout of the release commit) are still to come.
+Before the release, each revision ran the whole sign-off with seed 2, which
+draws other mutants and DRC windows: ``base`` passed (r14), and ``ras``
+passed every check but its faults check, whose planted patch no longer
+applied (r15). The patch was brought up to date, and the release run of
+``ras`` passed the faults check with it. ``make signoff`` was not run as one
+target. Its steps ran one by one on the clean clone, with the two release
+runs overlapped.
 
 4 Known weak points
 ===================
@@ -64,10 +68,11 @@ The following limits are known at this release.
 * Forward progress is not guaranteed when requests thrash far beyond the
   TLB's reach. Traffic with realistic locality completes ("Gifu-TLB
   specification", section 5.7).
-* Mutants survive the testbench in both revisions. Mutant 91 is proved
-  equivalent at the MMU link's outputs, not at the block's ports, and
-  mutant 94 is proved to leave the PMT's state unchanged. Mutant 102 (103
-  in ``ras``) holds a counter's clock gate open and changes only power.
+* Mutants of the default draw survive the testbench in both revisions.
+  Mutant 91 of ``base`` (92 of ``ras``) is proved equivalent at the MMU
+  link's outputs, not at the block's ports, and mutant 94 of ``base`` is
+  proved to leave the PMT's state unchanged. Mutant 102 of ``base`` (103 of
+  ``ras``) holds a counter's clock gate open and changes only power.
   Of the mutants drawn with seed 2, mutant 7 of ``base`` (8 of ``ras``)
   is proved equivalent at the APB port under the APB rules. Mutant 6 of
   ``base`` (27 of ``ras``) is killed by a directed hazards case that
@@ -75,6 +80,9 @@ The following limits are known at this release.
   of ``base`` by the data parity case of the ras run. These two kills were
   shown on a rebuild of the command's mutated netlists against the
   testbench, not by a run of the command with seed 2.
+* In the release run of ``ras``, the rtl check, which compares the routed
+  netlist with the RTL, left 10 of 57,679 compare points (the registers'
+  PMT tag error flags) on 20,000 random cycles instead of a proof.
 * In ``ras``, upsets of VALID and of the PMT state bits are tested by
   deposit in the RTL (``make upsets``), not from the ports. An upset that
   makes a FREE PMT entry look WAIT or SENT keeps STATUS.IDLE at 0 until a
@@ -82,8 +90,9 @@ The following limits are known at this release.
   the poisoned bit of an entry already poisoned is not tested.
 * The SRAM macros have typical-only views, so slack through them, their
   power and the static drop are estimates.
-* The sign-off DRC samples windows of the die. At r14 and r15 it ran on
-  88 of 440, drawn with seed 2.
+* The sign-off DRC samples windows of the die. It ran on 88 of 440 in
+  each run, drawn with seed 2 at r14 and r15 and with the default seed at
+  the release runs.
 * The synthesized count of 70,691 cells (``base``) is 41% above the
   estimate of 50,000 cells, and ``ras`` adds 5,421 against the 4,000
   planned.

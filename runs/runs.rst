@@ -200,3 +200,25 @@ macros (4,226 um2) and taps (180 um2) counted in.
      - 76,112 (size check), 93,014 placed
      - 14,131 (sign-off)
      - r15_signoff_ras.rst
+   * - r16 (ras)
+     - 699e404
+     - release run, default seed, SIGNOFF PASS
+     - +124
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0 (sign-off)
+     - 76,112 (size check), 93,014 placed
+     - 14,131 (sign-off)
+     - r16_release_ras.rst
+   * - r17
+     - 699e404
+     - release run, default seed, SIGNOFF PASS
+     - +122
+     - 0
+     - +10.3 (FF)
+     - 0
+     - 0 (sign-off)
+     - 70,691 (size check), 87,112 placed
+     - 13,483 (sign-off)
+     - r17_release_base.rst
