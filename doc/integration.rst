@@ -20,7 +20,9 @@ These notes give what the chip must provide around the block and what it
 receives. Figures of the ``base`` revision come from its layout of run r12
 (commit 2e824c9) and the whole sign-off run r14 on it. Figures of the
 ``ras`` revision come from its layout and whole sign-off run r15 (layout of
-commit fb33fdf).
+commit fb33fdf). The release runs of release 1.0 (commit 699e404), r17 for
+``base`` and r16 for ``ras``, judged the same layouts and repeat these
+figures exactly.
 
 1.1 Outline
 -----------
