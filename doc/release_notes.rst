@@ -77,9 +77,8 @@ The following limits are known at this release.
   is proved equivalent at the APB port under the APB rules. Mutant 6 of
   ``base`` (27 of ``ras``) is killed by a directed hazards case that
   reaches its window at 2 of 17 offsets in each of 16 rounds, and mutant 8
-  of ``base`` by the data parity case of the ras run. These two kills were
-  shown on a rebuild of the command's mutated netlists against the
-  testbench, not by a run of the command with seed 2.
+  of ``base`` by the data parity case of the ras run, as the command's
+  mutant check with seed 2 showed on the release commit (run r18).
 * In the release run of ``ras``, the rtl check, which compares the routed
   netlist with the RTL, left 10 of 57,679 compare points (the registers'
   PMT tag error flags) on 20,000 random cycles instead of a proof.

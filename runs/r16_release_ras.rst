@@ -50,7 +50,8 @@ mutant91``), and mutant 103 holds a counter's clock gate open, which changes
 only power. The survivors of the seed-2 draw (r15) are not in this draw.
 Mutant 27 of that draw is killed by the hazards case swept over every PMT id
 (commit 3828b8c) on a rebuild of r15's mutated netlist against this
-testbench, not by a run of the command with seed 2.
+testbench. The command's mutant check with seed 2 confirmed it afterwards
+(run r18).
 
 The rtl check, which compares the routed netlist with the RTL, left 10 of
 57,679 compare points (the ``pmt_tag_error_q`` flags of the registers) on

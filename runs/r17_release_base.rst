@@ -48,8 +48,8 @@ clock gate open, which changes only power. The three survivors of the
 seed-2 draw of r14 are not in this draw. Mutants 6 and 90 are killed by the
 hazards case swept over every PMT id (commit 3828b8c) and mutant 8 by the
 data parity case of the ras run (commit 683e6df), each shown on a rebuild of
-r14's mutated netlist against this testbench, not by a run of the command
-with seed 2. Mutant 7 is proved equivalent at the APB port under the APB
+r14's mutated netlist against this testbench. The command's mutant check
+with seed 2 confirmed them afterwards (run r18). Mutant 7 is proved equivalent at the APB port under the APB
 rules (``make mutant8``).
 
 2 Figures

@@ -222,3 +222,14 @@ macros (4,226 um2) and taps (180 um2) counted in.
      - 70,691 (size check), 87,112 placed
      - 13,483 (sign-off)
      - r17_release_base.rst
+   * - r18 (both)
+     - 699e404
+     - mutant check alone, seed 2, PASS (partial run)
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - r18_mutants_seed2.rst
