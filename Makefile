@@ -213,6 +213,30 @@ upsets-base-fails: $(UPSETS_DIR)/base/Vgifu_upsets_tb
 	  echo "upsets-base-fails: base was expected to fail case 1 (exit $$status)"; exit 1; \
 	fi
 
+# Case 3g must fail on a copy of the RTL in which a state parity error does
+# not poison a SENT entry, the fault that the case is written against.
+UPSETS_FAULT       := tests/upsets/sent_state_error_unpoisoned.patch
+UPSETS_FAULT_DIR   := $(UPSETS_DIR)/fault
+
+$(UPSETS_FAULT_DIR)/Vgifu_upsets_tb: $(UPSETS_SOURCES) $(UPSETS_FAULT)
+	rm -rf $(UPSETS_FAULT_DIR) && mkdir -p $(UPSETS_FAULT_DIR)/src
+	cp -r rtl tb tests $(UPSETS_FAULT_DIR)/src/
+	patch -d $(UPSETS_FAULT_DIR)/src -p1 --no-backup-if-mismatch < $(UPSETS_FAULT)
+	cd $(UPSETS_FAULT_DIR)/src && verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+	  +define+GIFU_RAS=1 --timescale 1ns/1ps -j $(THREADS) --top-module gifu_upsets_tb \
+	  $(UPSETS_SOURCES) -Mdir ../obj -o ../Vgifu_upsets_tb > ../build.log 2>&1 \
+	  || { tail -20 ../build.log; exit 1; }
+
+.PHONY: upsets-fault
+upsets-fault: $(UPSETS_FAULT_DIR)/Vgifu_upsets_tb
+	@status=0; $< > $(UPSETS_FAULT_DIR)/run.log 2>&1 || status=$$?; \
+	grep -v '^- ' $(UPSETS_FAULT_DIR)/run.log; \
+	if [ $$status -ne 0 ] && grep -q '^case 3g .* FAIL$$' $(UPSETS_FAULT_DIR)/run.log; then \
+	  echo "upsets-fault: case 3g failed on the planted fault as expected (exit $$status)"; \
+	else \
+	  echo "upsets-fault: case 3g was expected to fail on the planted fault (exit $$status)"; exit 1; \
+	fi
+
 # ---------------------------------------------------------------- CI
 # The test command of the README. The flow of each revision (synthesis,
 # placement, equivalence, the early sign-off, the floorplan, scan and reset
@@ -237,7 +261,7 @@ ci:
 	for revision in $(REVISIONS); do \
 	  echo "==== flow of $$revision"; tail -30 build/ci-flow-$$revision.log; \
 	done; \
-	$(MAKE) -j 3 mutant8 mutant91 mutant94 abstracts-cases upsets upsets-sim4 upsets-base-fails || status=1; \
+	$(MAKE) -j 3 mutant8 mutant91 mutant94 abstracts-cases upsets upsets-sim4 upsets-base-fails upsets-fault || status=1; \
 	echo "ci: $$( [ $$status = 0 ] && echo passed || echo FAILED )"; \
 	exit $$status
 

@@ -330,6 +330,8 @@ testbench runs are those of "Gifu-TLB specification", section 13.3.
        set. A state word is bad for one cycle only, since its parity is
        rewritten in the next.
      - upsets testbench, cases 3e and 3f, which failed before the fix. An
-       upset that clears the bit of an entry already poisoned counts again
-       and is not tested.
+       upset that clears the bit of an entry already poisoned is found bad
+       again, poisons the entry again and counts again: case 3g, which
+       passes and fails on a copy of the RTL in which a state parity error
+       does not poison a SENT entry (``make upsets-fault``).
      - fixed, covered, passing

@@ -86,7 +86,8 @@ The following limits are known at this release.
   deposit in the RTL (``make upsets``), not from the ports. An upset that
   makes a FREE PMT entry look WAIT or SENT keeps STATUS.IDLE at 0 until a
   core reset ("Gifu-TLB specification", section 12.6). An upset that clears
-  the poisoned bit of an entry already poisoned is not tested.
+  the poisoned bit of an entry already poisoned is not tested in release
+  1.0; case 3g of the upsets test, added after it, tests it and passes.
 * The SRAM macros have typical-only views, so slack through them, their
   power and the static drop are estimates.
 * The sign-off DRC samples windows of the die. It ran on 88 of 440 in

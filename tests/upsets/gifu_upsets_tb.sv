@@ -445,13 +445,15 @@ module gifu_upsets_tb;
     expect_that(ras_error === 1'b0, $sformatf("%s: ras_error high before the upset", step));
   endtask
 
-  // Error reported once, sticky, counters and idle at the end
-  task automatic expect_reported(input string step, input int walks_expected,
-                                 input int fills_expected, input int fill_errors_expected);
+  // Errors reported, sticky, counters and idle at the end
+  task automatic expect_reported_errors(input string step, input int errors_expected,
+                                        input int walks_expected, input int fills_expected,
+                                        input int fill_errors_expected);
     logic [31:0] value;
     cycles(40);
     read_register(REG_PARITY_ERRORS, value);
-    expect_that(value == 1, $sformatf("%s: PARITY_ERRORS reads %0d, expected 1", step, value));
+    expect_that(value == errors_expected, $sformatf("%s: PARITY_ERRORS reads %0d, expected %0d",
+                                                    step, value, errors_expected));
     read_register(REG_WALKS, value);
     expect_that(value == walks_expected, $sformatf("%s: WALKS reads %0d, expected %0d", step,
                                                    value, walks_expected));
@@ -469,15 +471,34 @@ module gifu_upsets_tb;
     expect_that(!ras_fell, $sformatf("%s: ras_error fell at cycle %0d", step, ras_fell_at));
   endtask
 
+  // Error reported once
+  task automatic expect_reported(input string step, input int walks_expected,
+                                 input int fills_expected, input int fill_errors_expected);
+    expect_reported_errors(step, 1, walks_expected, fills_expected, fill_errors_expected);
+  endtask
+
   // The poisoned bit exists only in ras. Setting it in base fails the step,
   // since there is no such upset to make.
   if (`GIFU_RAS) begin : g_upset
     task automatic set_poisoned(input int entry);
       dut.u_pmt.g_ras.poisoned[entry] = 1'b1;
     endtask
+    task automatic clear_poisoned(input int entry);
+      dut.u_pmt.g_ras.poisoned[entry] = 1'b0;
+    endtask
+    task automatic read_poisoned(input int entry, output bit value);
+      value = dut.u_pmt.g_ras.poisoned[entry];
+    endtask
   end else begin : g_upset
     task automatic set_poisoned(input int entry);
       expect_that(1'b0, $sformatf("no poisoned bit of PMT entry %0d in base", entry));
+    endtask
+    task automatic clear_poisoned(input int entry);
+      expect_that(1'b0, $sformatf("no poisoned bit of PMT entry %0d in base", entry));
+    endtask
+    task automatic read_poisoned(input int entry, output bit value);
+      expect_that(1'b0, $sformatf("no poisoned bit of PMT entry %0d in base", entry));
+      value = 1'b0;
     endtask
   end
 
@@ -824,6 +845,84 @@ module gifu_upsets_tb;
   endtask
 
   // ==========================================================================
+  // Case 3g: poisoned bit of a poisoned SENT entry cleared
+  // ==========================================================================
+  // A SENT entry is poisoned by an upset of its poisoned bit, as in case 3f,
+  // and a second upset clears that bit again. Its state word is then found
+  // bad once more: the entry is poisoned again, the count adds 1, and the
+  // fill is still taken by id alone and installs nothing, so the page is
+  // walked a second time. Had the entry stayed unpoisoned, the fill would
+  // install and the page would be walked once.
+  task automatic case_pmt_poison_cleared();
+    localparam logic [ASID_WIDTH-1:0] ASID = 8'h37;
+    localparam logic [VPN_WIDTH-1:0]  VPN  = 36'h0_0555_50;
+    localparam logic [PPN_WIDTH-1:0]  PPN  = 28'h0EF_010;
+    string step;
+    string name;
+    logic [31:0] value;
+    int    tags [5];
+    int    id;
+    int    walks_at_upset;
+    int    walk;
+    bit    marked;
+
+    step = "pmt SENT poisoned bit cleared";
+    name = "case 3g  PMT poisoned bit cleared";
+    core_reset();
+    hold_entry(PMT_SENT, ASID, VPN, PPN, step, tags, id);
+    expect_clean(step);
+
+    if (case_errors == 0) begin
+      @(negedge core_clk);
+      walks_at_upset = walks.size();
+      g_upset.set_poisoned(id);
+      $display("  cycle %0d: poisoned bit of PMT entry %0d set by deposit", cycle, id);
+      cycles(30);
+      read_register(REG_PARITY_ERRORS, value);
+      expect_that(value == 1, $sformatf("%s: PARITY_ERRORS reads %0d after the first upset, expected 1",
+                                        step, value));
+      g_upset.read_poisoned(id, marked);
+      expect_that(marked, $sformatf("%s: entry %0d not poisoned after the first upset",
+                                                  step, id));
+
+      @(negedge core_clk);
+      g_upset.clear_poisoned(id);
+      $display("  cycle %0d: poisoned bit of PMT entry %0d cleared by deposit", cycle, id);
+      cycles(30);
+      read_register(REG_PARITY_ERRORS, value);
+      expect_that(value == 2, $sformatf("%s: PARITY_ERRORS reads %0d after the second upset, expected 2",
+                                        step, value));
+      g_upset.read_poisoned(id, marked);
+      expect_that(marked, $sformatf("%s: entry %0d not poisoned again", step, id));
+      expect_that(dut.u_pmt.entry_state[id] == PMT_SENT,
+                  $sformatf("%s: entry %0d left SENT before its fill, state %0d", step, id,
+                            dut.u_pmt.entry_state[id]));
+      expect_that(walks.size() == walks_at_upset,
+                  $sformatf("%s: %0d walks sent with every credit held", step,
+                            walks.size() - walks_at_upset));
+      expect_that(!transfers.exists(tags[0]),
+                  $sformatf("%s: request %0d translated with its fill held", step, tags[0]));
+      release_pages(ASID, VPN);
+
+      expect_pa(tags[0], pa_of(PPN, 12'h010), $sformatf("%s: page 0", step));
+      walk = walk_index(ASID, VPN, walks_at_upset);
+      expect_that(walk >= 0, $sformatf("%s: the page was not walked again", step));
+      for (int index = walks_at_upset; index < walks.size(); index++) begin
+        expect_that(walks[index].id != id,
+                    $sformatf("%s: disabled entry %0d sent a walk at cycle %0d", step, id,
+                              walks[index].at));
+      end
+      expect_that(dut.u_pmt.entry_disabled[id], $sformatf("%s: entry %0d not disabled", step, id));
+      expect_that(dut.u_pmt.entry_state[id] == PMT_FREE,
+                  $sformatf("%s: entry %0d left in state %0d", step, id, dut.u_pmt.entry_state[id]));
+
+      // both upsets count; the fill is accepted by id alone, not a fill error
+      expect_reported_errors(step, 2, 2, 2, 0);
+    end
+    finish_case(name);
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
   initial begin
@@ -848,6 +947,7 @@ module gifu_upsets_tb;
     case_pmt_state(PMT_SENT, 0);
     case_pmt_poisoned(PMT_WAIT);
     case_pmt_poisoned(PMT_SENT);
+    case_pmt_poison_cleared();
 
     // The simulator finishes at the end of the time step, so the failing
     // branch must not follow the passing one
