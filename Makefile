@@ -245,7 +245,7 @@ upsets-fault: $(UPSETS_FAULT_DIR)/Vgifu_upsets_tb
 # runs side by side were seen to fail on their own build files under load.
 # Then, once, the proofs of mutants 8, 91 and 94, the abstracts check on its
 # bad inputs, the upsets test of ras in both simulators, and the upsets test
-# of base, which must fail.
+# of base and of ras with a planted fault, both of which must fail.
 .PHONY: ci ci-flow
 ci:
 	@mkdir -p build

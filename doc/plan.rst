@@ -1392,7 +1392,10 @@ reads, and all runs together stay under 40 seconds.
        the fills so that its re-entry is decided while Y's entry is FILLED.
        The sweep is repeated in 16 rounds, each with more entries taken by
        other misses first, so that Y's walk moves through the PMT ids. Y's
-       page is walked exactly once in each step.
+       page is walked exactly once in each step. MERGES, REPLAYS and HITS
+       tell at each offset whether the re-entry merged ahead of Y's fill,
+       took the FILLED entry's data or hit behind the install, and each
+       round must see all three.
      - FILLED lifetime of section 5.2
    * - First walk after reset
      - ``test=reset``

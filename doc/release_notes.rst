@@ -76,7 +76,9 @@ The following limits are known at this release.
   Of the mutants drawn with seed 2, mutant 7 of ``base`` (8 of ``ras``)
   is proved equivalent at the APB port under the APB rules. Mutant 6 of
   ``base`` (27 of ``ras``) is killed by a directed hazards case that
-  reaches its window at 2 of 17 offsets in each of 16 rounds, and mutant 8
+  reaches its window at 2 of 17 offsets in each of 16 rounds (after the
+  release, the case also checks from the counters that each round decides
+  the re-entry ahead of, inside and behind the FILLED window), and mutant 8
   of ``base`` by the data parity case of the ras run, as the command's
   mutant check with seed 2 showed on the release commit (run r18).
 * In the release run of ``ras``, the rtl check, which compares the routed

@@ -1965,7 +1965,10 @@ package gifu_tb_tests_pkg;
       // in even rounds and behind it in odd ones. The other walks are answered
       // only once all these misses have been decided, so that no entry frees
       // before Y's is taken. Each step starts from an emptied micro-TLB, so
-      // the same pages miss again.
+      // the same pages miss again. The counters tell at each offset whether
+      // the re-entry was decided ahead of Y's fill, between the fill and its
+      // install, or behind it, and each round must see all three, so that a
+      // change of timing that moves the sweep off the FILLED window fails.
       begin
         logic [PMT_ENTRIES-1:0] y_ids = '0;
 
@@ -1973,6 +1976,10 @@ package gifu_tb_tests_pkg;
           vpn_t page_x = cold[next_cold++].base;
           vpn_t page_y = cold[next_cold++].base;
           vpn_t others[$];
+
+          int   ahead   = 0;
+          int   between = 0;
+          int   behind  = 0;
 
           for (int i = 0; i < (round & ~1); i++)
             others.push_back(cold[next_cold++].base);
@@ -1982,6 +1989,10 @@ package gifu_tb_tests_pkg;
             logic [3:0] x_id;
             logic [3:0] y_id;
             bit         both_held = 1'b0;
+            int         merges_before, merges_after;
+            int         replays_before, replays_after;
+            int         hits_before, hits_after;
+            int         merges, replays, hits;
 
             // hits for the first two pages
             wait_demap(mmu.demap(KIND_DEMAP_ALL, '0, '0, SIZE_4K), step);
@@ -2016,6 +2027,9 @@ package gifu_tb_tests_pkg;
               fail($sformatf("%s: %0d requests undelivered besides X and Y", step,
                              board.outstanding() - 2));
             cycles(4);
+            counter_read(CNT_MERGES, merges_before);
+            counter_read(CNT_REPLAYS, replays_before);
+            counter_read(CNT_HITS, hits_before);
 
             // fills of X and Y, with the request swept around them
             pages.push_back(page_y);
@@ -2036,7 +2050,37 @@ package gifu_tb_tests_pkg;
             if (mmu.walks_of(asid, page_y) - y_walks != 1)
               fail($sformatf("%s: %0d walks for Y's page (id %0d), expected 1", step,
                              mmu.walks_of(asid, page_y) - y_walks, y_id));
+
+            // Where the re-entry was decided, from the counters ("Gifu-TLB
+            // interface", section 8). The held misses of X and Y each pass
+            // once more after their fills and hit, and the request passes a
+            // second time with Y's lanes: 3 replays and 4 hits with the first
+            // pass's two. Ahead of Y's fill the re-entry merges into the SENT
+            // entry and passes a third time to hit (1 merge, 4 replays, 5
+            // hits); between the fill and its install it merges with the
+            // FILLED entry's data (1, 3, 4); behind the install it hits
+            // (0, 3, 5).
+            counter_read(CNT_MERGES, merges_after);
+            counter_read(CNT_REPLAYS, replays_after);
+            counter_read(CNT_HITS, hits_after);
+            merges  = merges_after - merges_before;
+            replays = replays_after - replays_before;
+            hits    = hits_after - hits_before;
+            if (merges == 1 && replays == 4 && hits == 5)
+              ahead++;
+            else if (merges == 1 && replays == 3 && hits == 4)
+              between++;
+            else if (merges == 0 && replays == 3 && hits == 5)
+              behind++;
+            else
+              fail($sformatf("%s: MERGES +%0d, REPLAYS +%0d, HITS +%0d fit no place of the re-entry",
+                             step, merges, replays, hits));
           end
+          $display("re-entry between fills round %0d: merged ahead of Y's fill at %0d offsets, given the FILLED data at %0d, hit behind the install at %0d",
+                   round, ahead, between, behind);
+          if (ahead == 0 || between == 0 || behind == 0)
+            fail($sformatf("re-entry between fills round %0d: ahead at %0d offsets, between at %0d, behind at %0d, expected each",
+                           round, ahead, between, behind));
         end
         $display("re-entry between fills: Y's page walked under ids %016b", y_ids);
       end

@@ -103,7 +103,10 @@ module gifu_tlb_tb;
     void'($value$plusargs("length=%d", length));
     log_enable = $test$plusargs("log");
     void'($urandom(seed));
-    watchdog_cycles = (test_name == "random") ? longint'(length) + 60000 : 150000;
+    // The hazards run reads three counters by APB at each offset of its
+    // re-entry sweep, which takes it past 150,000 cycles.
+    watchdog_cycles = (test_name == "random")  ? longint'(length) + 60000 :
+                      (test_name == "hazards") ? 300000 : 150000;
 
     env = new(bus, core_period);
     env.start();
