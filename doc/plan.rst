@@ -1395,7 +1395,8 @@ reads, and all runs together stay under 40 seconds.
        page is walked exactly once in each step. MERGES, REPLAYS and HITS
        tell at each offset whether the re-entry merged ahead of Y's fill,
        took the FILLED entry's data or hit behind the install, and each
-       round must see all three.
+       round must see all three. The check was seen to fail on a copy of
+       the RTL in which a FILLED entry gives no data (commit bfbbaa9).
      - FILLED lifetime of section 5.2
    * - First walk after reset
      - ``test=reset``
