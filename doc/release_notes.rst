@@ -57,8 +57,11 @@ draws other mutants and DRC windows: ``base`` passed (r14), and ``ras``
 passed every check but its faults check, whose planted patch no longer
 applied (r15). The patch was brought up to date, and the release run of
 ``ras`` passed the faults check with it. ``make signoff`` was not run as one
-target. Its steps ran one by one on the clean clone, with the two release
-runs overlapped.
+target for the release. Its steps ran one by one on the clean clone, with
+the two release runs overlapped. After the release, the target ran as one
+from a clean checkout of commit 72f82df, which changes only documents
+against the release commit (run r19): it rebuilt both layouts
+byte-identical and ended in SIGNOFF PASS for both revisions, in sequence.
 
 4 Known weak points
 ===================
@@ -94,7 +97,9 @@ The following limits are known at this release.
   power and the static drop are estimates.
 * The sign-off DRC samples windows of the die. It ran on 88 of 440 in
   each run, drawn with seed 2 at r14 and r15 and with the default seed at
-  the release runs.
+  the release runs. After the release, DRC-only runs with seeds 3, 4 and 5
+  (r20) found no violation in either revision; the overlap of the draws is
+  not counted.
 * The synthesized count of 70,691 cells (``base``) is 41% above the
   estimate of 50,000 cells, and ``ras`` adds 5,421 against the 4,000
   planned.

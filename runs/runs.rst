@@ -233,3 +233,36 @@ macros (4,226 um2) and taps (180 um2) counted in.
      - not judged
      - not judged
      - r18_mutants_seed2.rst
+   * - r19
+     - 72f82df
+     - ``make signoff`` from a clean checkout, default seed, SIGNOFF PASS
+     - +122
+     - 0
+     - +10.3 (FF)
+     - 0
+     - 0 (sign-off)
+     - 70,691 (size check), 87,112 placed
+     - 13,483 (sign-off)
+     - r19_make_signoff.rst
+   * - r19 (ras)
+     - 72f82df
+     - ``make signoff`` from a clean checkout, default seed, SIGNOFF PASS
+     - +124
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0 (sign-off)
+     - 76,112 (size check), 93,014 placed
+     - 14,131 (sign-off)
+     - r19_make_signoff.rst
+   * - r20 (both)
+     - 699e404
+     - DRC alone, seeds 3, 4 and 5, PASS (partial runs)
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - 0 in each draw of 88 windows
+     - not judged
+     - not judged
+     - r20_drc_seeds.rst
