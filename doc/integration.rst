@@ -22,7 +22,8 @@ receives. Figures of the ``base`` revision come from its layout of run r12
 ``ras`` revision come from its layout and whole sign-off run r15 (layout of
 commit fb33fdf). The release runs of release 1.0 (commit 699e404), r17 for
 ``base`` and r16 for ``ras``, judged the same layouts and repeat these
-figures exactly.
+figures exactly, as does ``make signoff`` run as one target from a clean
+checkout of commit 72f82df (r19), which rebuilt both layouts byte-identical.
 
 1.1 Outline
 -----------
