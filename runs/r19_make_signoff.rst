@@ -111,10 +111,10 @@ abstracts check reads::
 4 What it closes
 ================
 
-Issue 8 asked that ``make signoff`` rebuild both revisions from a clean
-checkout, run the own scripts on each, then the command on each, and fail
-if anything failed. This run is that target, run as one, with both
-commands in sequence.
+``make signoff`` rebuilds both revisions from a clean checkout, runs the
+own scripts on each, then the command on each, and fails if anything
+fails. This run is that target, run as one, with both commands in
+sequence.
 
 runs/logs/r19_make_signoff.txt holds the summary lines of the target's log
 (the chain traces, the own checks' results and both runs' verdict lines),
