@@ -266,3 +266,14 @@ macros (4,226 um2) and taps (180 um2) counted in.
      - not judged
      - not judged
      - r20_drc_seeds.rst
+   * - r21 (both)
+     - 72f82df
+     - cells and power of the release layouts by origin, unit and path, no new layout
+     - as r19
+     - as r19
+     - as r19
+     - as r19
+     - as r19
+     - 87,112 and 93,014 placed
+     - 13,483 and 14,131
+     - r21_breakdown.rst
