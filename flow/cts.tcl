@@ -239,6 +239,33 @@ clock_tree_synthesis -clk_nets $gated_nets -buf_list $clock_cells -apply_ndr non
 clock_tree_synthesis -clk_nets [concat $tap_names apb_clk] -buf_list $clock_cells \
   -root_buf BUFx12f_ASAP7_75t_SL -apply_ndr none
 
+# ---------------------------------------------------------------- leaf sizes
+# The tree builder drives nearly every leaf with a BUFx12f, whose edges at the
+# registers are far sharper than the aim, and the leaves behind the clock
+# gates draw most of the tree's power. A leaf that drives register clock
+# pins alone takes a BUFx6f; the taps are padded against the new delays below.
+set leaf_cell BUFx6f_ASAP7_75t_SL
+set leaves_resized 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} continue
+  if {[[$inst getMaster] getName] ne "BUFx12f_ASAP7_75t_SL"} continue
+  set output [$inst findITerm Y]
+  set registers_only 1
+  foreach term [[$output getNet] getITerms] {
+    if {$term eq $output} continue
+    set master [[$term getInst] getMaster]
+    if {[[$term getMTerm] getName] ne "CLK" || [string match ICG* [$master getName]] || [$master isBlock]} {
+      set registers_only 0
+      break
+    }
+  }
+  if {$registers_only} {
+    $inst swapMaster [[ord::get_db] findMaster $leaf_cell]
+    incr leaves_resized
+  }
+}
+puts "Leaf clock buffers resized to $leaf_cell: $leaves_resized"
+
 # ---------------------------------------------------------------- sinks by tap
 # Registers below each tap, through the tree's buffers and inverters and the
 # clock gates. Leaf nets that no gate feeds are kept for the macros.
