@@ -60,33 +60,25 @@ $(eval $(call content_stamp,synth,$(SYNTH_RTL) $(SYNTH_SDC) tools/synth.tcl tool
 .PHONY: synth synth-count
 synth: $(SYNTH_DIR)/gifu_tlb.v
 
-# gatesyn writes the mapped netlist (every register stored as written); the
-# polarity step then lets registers store their complement where that saves
-# inverters, and its netlist is the synthesized netlist of the flow.
-$(SYNTH_DIR)/mapped/gifu_tlb.v: $(BUILD)/stamps/synth.sha
+$(SYNTH_DIR)/gifu_tlb.v: $(BUILD)/stamps/synth.sha
 	@mkdir -p $(@D)
 	set -eo pipefail; \
 	SYNTH_LIBERTY="$(SYNTH_LIBERTY)" SYNTH_LEF="$(SYNTH_LEF)" \
 	SYNTH_WIRE_RC=$(ASAP7_PLATFORM)/setRC.tcl SYNTH_THREADS=$(SYNTH_THREADS) \
 	SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" \
-	  gatesyn tools/synth.tcl $(SYNTH_DIR)/mapped $(SYNTH_SDC) $(SYNTH_RTL) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	  gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_SDC) $(SYNTH_RTL) 2>&1 | tee $(SYNTH_DIR)/synth.log
 	@test -s $@
-	@tail -n 1 $(SYNTH_DIR)/mapped/cells_by_unit.txt
-
-$(SYNTH_DIR)/gifu_tlb.v: $(SYNTH_DIR)/mapped/gifu_tlb.v flow/register_polarity.py
-	python3 flow/register_polarity.py $< $@ --record $(SYNTH_DIR)/complement.txt \
-	  --keep '*_sync.*' \
-	  --lef $(filter-out %tech_1x_201209.lef,$(SYNTH_LEF)) | tee $(SYNTH_DIR)/polarity.log
+	@tail -n 1 $(SYNTH_DIR)/cells_by_unit.txt
 
 synth-count: $(SYNTH_DIR)/gifu_tlb.v
-	@cat $(SYNTH_DIR)/mapped/cells_by_unit.txt $(SYNTH_DIR)/polarity.log
+	@cat $(SYNTH_DIR)/cells_by_unit.txt
 
 # ---------------------------------------------------------------- equivalence
 # eqcheck refuses paths through symbolic links and inputs in its working
 # folder, so it runs in the resolved folder with its inputs copied to in/.
 EQCHECK_DIR      := $(BUILD)/eqcheck
-EQCHECK_NETLIST  ?= $(SYNTH_DIR)/mapped/gifu_tlb.v
-EQCHECK_HINTS    ?= $(SYNTH_DIR)/mapped/stages
+EQCHECK_NETLIST  ?= $(SYNTH_DIR)/gifu_tlb.v
+EQCHECK_HINTS    ?= $(SYNTH_DIR)/stages
 EQCHECK_THREADS  ?= 4
 EQCHECK_BUDGET   ?= 3600
 EQCHECK_GOLDEN_X ?= free
@@ -118,31 +110,6 @@ $(EQCHECK_DIR)/equivalent: $(BUILD)/stamps/$(EQCHECK_STAMP).sha
 	eqcheck --config job.yaml 2>&1 | tee eqcheck.out
 	@touch $@
 
-# ---------------------------------------------------------------- polarity step
-# The flow's netlist against the mapped one. Registers are matched by their
-# behaviour, so one that holds the complement is proved too; the paired form
-# with either polarity left every register without a partner.
-POLARITY_DIR := $(BUILD)/eqcheck-polarity
-
-$(eval $(call content_stamp,eqcheck-polarity,$(SYNTH_DIR)/mapped/gifu_tlb.v $(SYNTH_DIR)/gifu_tlb.v tools/eqcheck_polarity.yaml.in,eqcheck --version))
-
-.PHONY: eqcheck-polarity
-eqcheck-polarity: $(POLARITY_DIR)/equivalent
-
-$(POLARITY_DIR)/equivalent: $(BUILD)/stamps/eqcheck-polarity.sha
-	@rm -f $@
-	set -eo pipefail; \
-	work=$$(realpath -m $(POLARITY_DIR)); \
-	rm -rf $$work/in; mkdir -p $$work/in; \
-	cp $(SYNTH_DIR)/mapped/gifu_tlb.v $$work/in/mapped.v; \
-	cp $(SYNTH_DIR)/gifu_tlb.v $$work/in/gifu_tlb.v; \
-	sed -e "s|@LIBERTY@|$(EQCHECK_LIBERTY)|" \
-	    -e "s|@THREADS@|$(EQCHECK_THREADS)|" -e "s|@BUDGET@|$(EQCHECK_BUDGET)|" \
-	    tools/eqcheck_polarity.yaml.in > $$work/job.yaml; \
-	cd $$work; \
-	eqcheck --config job.yaml 2>&1 | tee eqcheck.out
-	@touch $@
-
 # ---------------------------------------------------------------- frozen RTL
 # The base revision of this tree against the RTL of the freeze commit, taken
 # from the history: eqcheck proves the base netlist equal to the frozen RTL.
@@ -154,8 +121,8 @@ eqcheck-frozen: $(SYNTH_DIR)/gifu_tlb.v
 	@test "$(SYNTH_PARAMETERS)" = "" || { echo "eqcheck-frozen compares the base revision only"; exit 1; }
 	rm -rf $(FROZEN_DIR); mkdir -p $(FROZEN_DIR)
 	git archive $(FROZEN_COMMIT) rtl | tar -x -C $(FROZEN_DIR)
-	cp $(SYNTH_DIR)/mapped/gifu_tlb.v $(FROZEN_DIR)/gifu_tlb.v
-	cp -r $(SYNTH_DIR)/mapped/stages $(FROZEN_DIR)/stages
+	cp $(SYNTH_DIR)/gifu_tlb.v $(FROZEN_DIR)/gifu_tlb.v
+	cp -r $(SYNTH_DIR)/stages $(FROZEN_DIR)/stages
 	$(MAKE) eqcheck EQCHECK_STAMP=eqcheck-frozen EQCHECK_DIR=$(BUILD)/eqcheck-frozen \
 	  EQCHECK_NETLIST=$(FROZEN_DIR)/gifu_tlb.v EQCHECK_HINTS=$(FROZEN_DIR)/stages \
 	  SYNTH_RTL_ALL="$(addprefix $(FROZEN_DIR)/,$(SYNTH_RTL_ALL))"
@@ -172,5 +139,5 @@ tools-check:
 
 # the names the rest of the project uses for these steps
 .PHONY: equivalence equivalence-frozen
-equivalence: eqcheck eqcheck-polarity
-equivalence-frozen: eqcheck-frozen eqcheck-polarity
+equivalence: eqcheck
+equivalence-frozen: eqcheck-frozen

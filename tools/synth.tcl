@@ -62,7 +62,9 @@ foreach instance [get_cells *] {
 }
 
 # ---------------------------------------------------------------- synthesis
-synthesize -stages $output/stages
+# High effort keeps the better of two builds, for 1,278 fewer cells in base
+# (69,434 against 70,712) and a shorter worst path by its estimate.
+synthesize -effort high -stages $output/stages
 
 # ---------------------------------------------------------------- results
 write_netlist -flat -paths $output/gifu_tlb.v
