@@ -62,9 +62,7 @@ foreach instance [get_cells *] {
 }
 
 # ---------------------------------------------------------------- synthesis
-# High effort keeps the better of two builds, for 1,278 fewer cells in base
-# (69,434 against 70,712) and a shorter worst path by its estimate.
-synthesize -effort high -stages $output/stages
+synthesize -stages $output/stages
 
 # ---------------------------------------------------------------- results
 write_netlist -flat -paths $output/gifu_tlb.v
