@@ -277,3 +277,14 @@ macros (4,226 um2) and taps (180 um2) counted in.
      - 87,112 and 93,014 placed
      - 13,483 and 14,131
      - r21_breakdown.rst
+   * - r22 (base)
+     - 3050836
+     - registers stored as their complement after mapping, laid out to the final stage; the sign-off's RTL check fails, so the step left the flow (7b5d1e7)
+     - +117 (flow)
+     - 0
+     - +10.4 (FF, flow)
+     - 0
+     - not judged
+     - 66,381 (synthesis), 4,757 hold cells
+     - 13,221
+     - r22_register_polarity.rst
