@@ -288,3 +288,14 @@ macros (4,226 um2) and taps (180 um2) counted in.
      - 66,381 (synthesis), 4,757 hold cells
      - 13,221
      - r22_register_polarity.rst
+   * - r23 (base)
+     - e4de2c6
+     - leaf clock buffers, whole sign-off of base (SIGNOFF OPEN: goals only); placement keeping fewer buffers tried and rejected
+     - +119.1
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0 (88 windows)
+     - 70,691 (synthesis)
+     - 13,328
+     - r23_leaf_clock_buffers.rst

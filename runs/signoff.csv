@@ -5,19 +5,19 @@ gifu_tlb-base,bench_multi_page_throughput_pct,100
 gifu_tlb-base,bench_sustained_end_ns,6258
 gifu_tlb-base,bench_sustained_start_ns,1218
 gifu_tlb-base,bench_two_page_throughput_pct,100
-gifu_tlb-base,cell_area_um2,13482.7
+gifu_tlb-base,cell_area_um2,13327.9
 gifu_tlb-base,core_area_um2,37050
 gifu_tlb-base,die_area_um2,39299.1
 gifu_tlb-base,excepted_endpoints,312
 gifu_tlb-base,exceptions,20
-gifu_tlb-base,hold_slack_ns,0.010322
+gifu_tlb-base,hold_slack_ns,0.010114
 gifu_tlb-base,max_delays_ns,11.0667
 gifu_tlb-base,period_ns,1.0667
-gifu_tlb-base,power_mw,165.074
-gifu_tlb-base,setup_slack_ns,0.121689
+gifu_tlb-base,power_mw,163.633
+gifu_tlb-base,setup_slack_ns,0.11906
 gifu_tlb-base,synth_cells,70691
 gifu_tlb-base,timed_endpoints,75954
-gifu_tlb-base,wire_length_um,787336
+gifu_tlb-base,wire_length_um,788499
 gifu_tlb-ras,bench_cycles,6321
 gifu_tlb-ras,bench_hit_latency_cycles,7
 gifu_tlb-ras,bench_multi_page_throughput_pct,100
