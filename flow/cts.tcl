@@ -233,11 +233,15 @@ dict for {lane net} $tap_nets {
 puts "Gated nets: [llength $gated_nets]"
 
 # The trees behind the clock gates are built first, so that the tap trees
-# are balanced against the delay behind each gate.
+# are balanced against the delay behind each gate. Leaf clusters may take up
+# to 64 registers over 60 um: with the builder's own bounds, a gate's 42
+# registers in one lane were split over six leaves of seven registers each,
+# at 13 ps of slew against the aim of 54 ps (run r24).
 set clock_cells {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
-clock_tree_synthesis -clk_nets $gated_nets -buf_list $clock_cells -apply_ndr none
+set clusters    {-sink_clustering_size 64 -sink_clustering_max_diameter 60}
+clock_tree_synthesis -clk_nets $gated_nets -buf_list $clock_cells -apply_ndr none {*}$clusters
 clock_tree_synthesis -clk_nets [concat $tap_names apb_clk] -buf_list $clock_cells \
-  -root_buf BUFx12f_ASAP7_75t_SL -apply_ndr none
+  -root_buf BUFx12f_ASAP7_75t_SL -apply_ndr none {*}$clusters
 
 # ---------------------------------------------------------------- leaf sizes
 # The tree builder drives nearly every leaf with a BUFx12f, whose edges at the
@@ -483,9 +487,9 @@ report_corner_slack tree
 # ---------------------------------------------------------------- repair
 # Setup at SS, hold at SS and FF. Every hold end keeps 10 ps in hand for the
 # difference between these estimates and extraction.
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_keep
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 10 -setup_margin $setup_keep
 set_dont_use $delay_cells
 buffer_bare_ports BUFx2_ASAP7_75t_L
 detailed_placement

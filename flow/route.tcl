@@ -27,9 +27,9 @@ report_corner_slack groute
 # less hold slack than these estimates.
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_keep
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 10 -setup_margin $setup_keep
 set_dont_use $delay_cells
 buffer_bare_ports BUFx2_ASAP7_75t_L
 detailed_placement
@@ -61,7 +61,7 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 5 -setup_margin $setup_keep
 set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose

@@ -72,6 +72,13 @@ set_dont_use {
 # than buffers. They stay out of every other step.
 set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
+# Setup slack at SS in func is held at +60 ps or more (release 1.1), for the
+# next speed grade. Setup repair aims 10 ps above that, and hold repair puts
+# no delay on a path whose setup slack would fall below it: without this, a
+# hold cell may sit on the shared part of a setup-critical path, as three
+# did on the worst path of ras (+56 ps, run r23). In ps, like the SDC.
+set setup_keep 70
+
 # ---------------------------------------------------------------- layers
 # Signals on M2 to M7. M8 and M9 belong to the chip's power grid. The
 # floorplan sets the layers once it has made the tracks.
