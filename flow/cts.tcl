@@ -217,9 +217,12 @@ global_connect
 # ---------------------------------------------------------------- tree
 # The tree builder works below the taps. Each clock gate's output is listed
 # too, or the registers behind it would get no tree. apb_clk gets an
-# ordinary tree from its pin. Clock pins aim at 70 ps at SS, which keeps
-# them within 60 ps at TT.
-set_max_transition 70 -clock_path [all_clocks]
+# ordinary tree from its pin. The builder's aim is set at 130 ps at SS:
+# its leaves still reach the registers far below it, in fewer cells (run
+# r24: 2,125 clock cells in base against 2,363 with an aim of 70, and a
+# worst clock pin slew at TT of 44 ps against 46). The limit of 60 ps at TT
+# is held by the leaf sizes below.
+set_max_transition 130 -clock_path [all_clocks]
 set gated_nets {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -247,8 +250,14 @@ clock_tree_synthesis -clk_nets [concat $tap_names apb_clk] -buf_list $clock_cell
 # The tree builder drives nearly every leaf with a BUFx12f, whose edges at the
 # registers are far sharper than the aim, and the leaves behind the clock
 # gates draw most of the tree's power. A leaf that drives register clock
-# pins alone takes a BUFx6f; the taps are padded against the new delays below.
+# pins alone takes a BUFx4f where the slew at its registers stays within
+# 60 ps at SS by the placement estimate, else a BUFx6f. A BUFx4f on every
+# such leaf took the worst clock pin slew to 65 ps at TT (run r24). The
+# taps are padded against the new delays below.
 set leaf_cell BUFx6f_ASAP7_75t_SL
+set small_leaf_cell BUFx4f_ASAP7_75t_SL
+set small_leaf_slew 60
+set small_leaves {}
 set leaves_resized 0
 foreach inst [$block getInsts] {
   if {![string match clkbuf* [$inst getName]]} continue
@@ -264,11 +273,27 @@ foreach inst [$block getInsts] {
     }
   }
   if {$registers_only} {
-    $inst swapMaster [[ord::get_db] findMaster $leaf_cell]
+    $inst swapMaster [[ord::get_db] findMaster $small_leaf_cell]
+    lappend small_leaves $inst
     incr leaves_resized
   }
 }
-puts "Leaf clock buffers resized to $leaf_cell: $leaves_resized"
+estimate_parasitics -placement
+set leaves_kept_small 0
+foreach inst $small_leaves {
+  set worst 0.0
+  foreach term [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$term isInputSignal]} continue
+    set slew [get_property [sta::find_pin "[[$term getInst] getName]/[[$term getMTerm] getName]"] slew_max]
+    if {$slew > $worst} { set worst $slew }
+  }
+  if {$worst > $small_leaf_slew} {
+    $inst swapMaster [[ord::get_db] findMaster $leaf_cell]
+  } else {
+    incr leaves_kept_small
+  }
+}
+puts "Leaf clock buffers resized: $leaves_resized, $leaves_kept_small of them to $small_leaf_cell"
 
 # ---------------------------------------------------------------- sinks by tap
 # Registers below each tap, through the tree's buffers and inverters and the
