@@ -299,3 +299,14 @@ macros (4,226 um2) and taps (180 um2) counted in.
      - 70,691 (synthesis)
      - 13,328
      - r23_leaf_clock_buffers.rst
+   * - r24 (base, ras)
+     - d37561a
+     - setup margin in repair, leaf clusters, clock aim and selected leaf sizes, each laid out to the final stage; power check alone: 162.05 mW base, 162.74 mW ras; r23's ras timed by the command at +70.7 ps; abstracts match release 1.0
+     - +117.7, +135.1 (flow)
+     - 0
+     - +9.9, +9.9 (FF, flow)
+     - 0
+     - not judged
+     - 2,125 and 2,188 clock cells
+     - about 13,194 and 13,856
+     - r24_clock_tree_power.rst
