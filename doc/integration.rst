@@ -17,13 +17,11 @@ in the chip floorplan. Its behaviour at the ports is specified in "Gifu-TLB
 interface", and its design in "Gifu-TLB specification".
 
 These notes give what the chip must provide around the block and what it
-receives. Figures of the ``base`` revision come from its layout of run r12
-(commit 2e824c9) and the whole sign-off run r14 on it. Figures of the
-``ras`` revision come from its layout and whole sign-off run r15 (layout of
-commit fb33fdf). The release runs of release 1.0 (commit 699e404), r17 for
-``base`` and r16 for ``ras``, judged the same layouts and repeat these
-figures exactly, as does ``make signoff`` run as one target from a clean
-checkout of commit 72f82df (r19), which rebuilt both layouts byte-identical.
+receives, for release 1.1 (commit d37561a). Its figures come from run r25,
+``make signoff`` run as one target from a clean checkout of that commit,
+unless a section names another run. Release 1.1 keeps release 1.0's
+outline, pins and supply pins; its clock tree, and so its clock arrival,
+timing models and power, differ from release 1.0's.
 
 1.1 Outline
 -----------
@@ -112,43 +110,48 @@ from the mean clock arrival at the block's registers, and the mode
 constraints name the register nearest that mean at all three corners as the
 reference of every port delay.
 
-The table below gives the arrivals of the ``base`` layout in ps after the
-edge at the pin, with the least and the most arrival of each interface in
-parentheses. The port register rows are late arrivals under the
-constraints' 5% derate (``make port-registers`` on the layout of r12). The
-other rows are the sign-off command's figures of r14, which are computed
-without the derate.
+The table below gives the arrivals of the ``base`` layout of release 1.1
+in ps after the edge at the pin, with the least and the most arrival of each
+interface in parentheses. The port register rows are late arrivals under
+the constraints' 5% derate (``make port-registers`` in run r25). The other
+rows are the sign-off command's figures of r25, which are computed without
+the derate.
 
 ==================================  ====================  ====================  ====================
 Arrival                             SS                    TT                    FF
 ==================================  ====================  ====================  ====================
-Request port registers (822)        393.3 (377.2, 401.1)  312.0 (299.9, 318.5)  269.1 (253.9, 275.5)
-Translation port registers (702)    392.1 (382.5, 400.7)  311.2 (304.5, 318.0)  268.5 (257.9, 275.1)
-MMU link port registers (133)       383.7 (383.1, 384.3)  304.2 (303.2, 304.9)  261.5 (260.1, 262.4)
-``core_clk``, mean of registers     373.1                 296.7                 256.3
-``core_clk``, port skew             13.4                  11.9                  15.4
-``apb_clk``, mean of registers      182.9                 145.3                 125.2
+Request port registers (822)        396.2 (375.9, 410.0)  312.9 (300.6, 324.5)  268.7 (254.1, 279.2)
+Translation port registers (702)    393.4 (377.9, 414.1)  310.0 (298.7, 325.2)  265.7 (256.5, 277.6)
+MMU link port registers (133)       403.7 (402.5, 405.1)  318.5 (317.6, 319.4)  272.9 (272.2, 273.5)
+``core_clk``, mean of registers     377.8                 298.5                 256.1
+``core_clk``, port skew             21.6                  12.0                  13.1
+``apb_clk``, mean of registers      159.0                 129.4                 113.6
 ==================================  ====================  ====================  ====================
 
-The insertion delay is about 124 ps shorter at FF than at SS. The chip's
+The insertion delay is about 122 ps shorter at FF than at SS. The chip's
 tree must match it at every corner, because hold at the ports is judged at
-FF and setup at SS. Clock pin slew at TT is at most 28.6 ps.
+FF and setup at SS. Clock pin slew at TT is at most 42.1 ps. Against
+release 1.0 (r17: means of 373.1, 296.7 and 256.3 ps, port skew 13.4, 11.9
+and 15.4 ps, slew 28.6 ps) the mean at SS is 4.7 ps later, and a chip
+tree balanced to release 1.0 should be balanced again to these figures.
 
 The ``ras`` layout's arrivals are given below in the same form (``make
-port-registers`` on the layout of r15, and the sign-off command's figures
-of r15). The means of each interface lie within 2.0 ps of those of
-``base``, so one top-level tree serves either revision. Clock pin slew at
-TT is at most 35.1 ps.
+port-registers`` and the sign-off command's figures, both of r25). Clock
+pin slew at TT is at most 44.6 ps. Unlike release 1.0, where the two
+revisions' means lay within 2.0 ps, ``ras`` takes the clock 18.0 ps later
+than ``base`` at SS, 13.8 ps at TT and 11.7 ps at FF. A chip tree balanced
+to one revision takes that difference out of the other revision's port
+budgets, so the tree should be balanced to the revision that the chip uses.
 
 ==================================  ====================  ====================  ====================
 Arrival                             SS                    TT                    FF
 ==================================  ====================  ====================  ====================
-Request port registers (822)        392.0 (378.2, 406.5)  310.2 (301.5, 321.9)  267.1 (256.6, 277.3)
-Translation port registers (702)    390.4 (383.0, 400.4)  309.5 (301.5, 318.2)  266.9 (255.2, 274.5)
-MMU link port registers (133)       383.0 (382.4, 383.6)  303.7 (302.6, 304.2)  261.3 (259.7, 262.0)
-``core_clk``, mean of registers     369.5                 293.3                 252.9
-``core_clk``, port skew             15.9                  14.7                  13.9
-``apb_clk``, mean of registers      173.0                 137.1                 117.6
+Request port registers (822)        419.7 (397.3, 441.8)  330.9 (311.3, 345.1)  283.7 (261.9, 293.8)
+Translation port registers (702)    416.4 (399.2, 441.3)  327.7 (313.1, 346.5)  280.6 (264.5, 296.2)
+MMU link port registers (133)       420.7 (419.9, 421.6)  331.9 (331.1, 332.6)  283.9 (283.1, 284.7)
+``core_clk``, mean of registers     395.8                 312.3                 267.8
+``core_clk``, port skew             22.3                  17.0                  18.1
+``apb_clk``, mean of registers      163.2                 131.9                 115.0
 ==================================  ====================  ====================  ====================
 
 3 MMU link
@@ -241,16 +244,18 @@ and 18 um, and stayed within its share ("Gifu-TLB specification", section
 The limit of 3% of 0.7 V (21 mV) per rail covers the whole path from the
 bumps to the cells, so the block's drop and the chip grid's drop add. The
 specification gives each level 1.5% ("Gifu-TLB specification", section
-10.3). At r14 the block took 1.27% (8.9 mV on ``VSS``, 8.7 mV on ``VDD``)
-from its 320 feed points, at TT with the workload's activity. This leaves the
-chip's grid 1.73% (12.1 mV) from the bumps to the feed points of a ``base``
-copy. The ``ras`` revision takes the same 1.27% (8.9 mV, run r15), so the
-chip's grid may use the same 1.73% under either revision.
+10.3). In release 1.1 (run r25) the block took 1.27% (8.9 mV) from its 320
+feed points, at TT with the workload's activity, and the ``ras`` revision
+took the same 1.27% (8.9 mV). This leaves the chip's grid 1.73% (12.1 mV) from the bumps
+to the feed points of a copy of either revision, as in release 1.0.
 
-The analysed power was 165.1 mW at TT (``ras`` 166.1 mW), so each copy
-draws about 237 mA on each rail. Of that, 127.5 mW is the SRAM macros' power
-from their typical-only views, so the power and the drop are estimates. The worst
-points lie at the micro-TLB's data macros.
+The analysed power of release 1.1 is 162.05 mW at TT for ``base`` and
+162.74 mW for ``ras`` (release 1.0: 165.07 and 166.08 mW), so each copy
+draws about 231.5 mA (``ras`` 232.5 mA) on each rail at 0.7 V. Of that,
+127.5 mW is the SRAM macros' power from their typical-only views, so the
+power and the drop are estimates. The chip holds 96 copies: about 15.56 W
+for ``base`` copies and 15.62 W for ``ras`` copies, against 15.85 and
+15.94 W with release 1.0.
 
 6 Scan
 ======
@@ -381,7 +386,7 @@ File                                Contents
 ==================================  ==================================================
 
 ``make views`` also compares every pin of the abstract with the routed DEF.
-On the layouts of r12 (``base``) and r15 (``ras``) all 1,781 pins with
+On the layouts of both revisions in run r25 all 1,781 pins with
 their 1,939 shapes match.
 
 9.2 Abstract and layout
@@ -412,41 +417,42 @@ end inside the block, so the models hold no arc between a port and the other
 clock. Timing through the SRAM macros rests on their typical-only views and
 is an estimate.
 
-The SS model was timed against flat timing of the routed ``base`` layout of
-r12 (``make model-ports``) on one input and one output of each interface.
-An input's figure is the setup that it needs before the capturing edge at
-the clock pin, and an output's figure is its latest arrival after the
-launching edge at the clock pin. The results are given below.
+The SS model of release 1.1 was timed against flat timing of the routed
+``base`` layout of commit d37561a (``make model-ports`` on the build of run
+r25) on one input and one output of each interface. An input's figure is
+the setup that it needs before the capturing edge at the clock pin, and an
+output's figure is its latest arrival after the launching edge at the clock
+pin. The results are given below.
 
 ===========  ==================  ===============  ==========  =========  ===============
 Interface    Port                Check            Model (ps)  Flat (ps)  Difference (ps)
 ===========  ==================  ===============  ==========  =========  ===============
-request      ``req_valid``       setup            49.7        49.7       0.0
-request      ``req_ready``       clock to output  610.5       610.4      0.1
-translation  ``xl_ready``        setup            109.6       109.7      -0.1
-translation  ``xl_valid``        clock to output  618.1       617.5      0.6
-MMU link     ``mmu_resp_valid``  setup            -140.6      -140.6     0.0
-MMU link     ``mmu_walk_valid``  clock to output  532.9       532.3      0.6
-APB          ``apb_psel``        setup            368.1       369.0      -0.9
-APB          ``apb_prdata[0]``   clock to output  727.4       726.7      0.7
+request      ``req_valid``       setup            69.0        69.0       0.0
+request      ``req_ready``       clock to output  553.7       553.2      0.5
+translation  ``xl_ready``        setup            65.4        65.4       0.0
+translation  ``xl_valid``        clock to output  547.3       546.9      0.4
+MMU link     ``mmu_resp_valid``  setup            -52.2       -52.2      0.0
+MMU link     ``mmu_walk_valid``  clock to output  514.3       514.0      0.3
+APB          ``apb_psel``        setup            431.3       431.9      -0.6
+APB          ``apb_prdata[0]``   clock to output  697.2       696.5      0.7
 ===========  ==================  ===============  ==========  =========  ===============
 
-The model agrees with flat timing within 0.9 ps. The setup of
+The model agrees with flat timing within 0.7 ps. The setup of
 ``mmu_resp_valid`` is negative because its register takes the clock about
-380 ps after the pin. The same comparison on the ``ras`` layout of r15 is
-given below. It agrees within 1.2 ps.
+400 ps after the pin. The same comparison on the ``ras`` layout of commit
+d37561a is given below. It agrees within 1.1 ps.
 
 =============  ====================  ===============  ==========  =========  ==========
 Interface      Port                  Check            Model (ps)  Flat (ps)  Difference
 =============  ====================  ===============  ==========  =========  ==========
-request        ``req_valid``         setup            82.7        82.7       0.0
-request        ``req_ready``         clock to output  573.1       572.6      0.5
-translation    ``xl_ready``          setup            86.4        86.5       -0.1
-translation    ``xl_valid``          clock to output  534.6       534.3      0.3
-MMU link       ``mmu_resp_valid``    setup            -118.9      -118.9     0.0
-MMU link       ``mmu_walk_valid``    clock to output  535.8       535.5      0.3
-APB            ``apb_psel``          setup            407.8       407.8      0.0
-APB            ``apb_prdata[0]``     clock to output  824.5       823.3      1.2
+request        ``req_valid``         setup            51.1        51.0       0.1
+request        ``req_ready``         clock to output  639.0       638.6      0.4
+translation    ``xl_ready``          setup            82.2        82.2       0.0
+translation    ``xl_valid``          clock to output  620.3       619.9      0.4
+MMU link       ``mmu_resp_valid``    setup            -130.5      -130.4     -0.1
+MMU link       ``mmu_walk_valid``    clock to output  577.2       576.9      0.3
+APB            ``apb_psel``          setup            415.7       415.7      0.0
+APB            ``apb_prdata[0]``     clock to output  791.2       790.1      1.1
 =============  ====================  ===============  ==========  =========  ==========
 
 9.4 Parasitics and constraints
@@ -470,6 +476,8 @@ and shapes, the supply pins, and at each corner the pin lists, directions
 and clock pins of the timing models. It prints each difference and fails on
 any. It has been seen to fail on an abstract with one pin moved and on one
 with a pin missing (``make abstracts-cases``). When it passes, the chip may
-swap one revision for the other in the floorplan. On the views of r12
-(``base``) and r15 (``ras``) it reports a match: 1,781 pins, size 434.484 x
-90.450 um, and the same Liberty pins at SS, TT and FF.
+swap one revision for the other in the floorplan. On the views of release
+1.1 (run r25) it reports a match: 1,781 pins, size 434.484 x 90.450 um, and
+the same Liberty pins at SS, TT and FF. Each 1.1 revision's views also match
+those of the same revision of release 1.0, rebuilt from commit 699e404
+(run r24), so a 1.1 copy drops into a 1.0 slot.

@@ -2,6 +2,8 @@
 Gifu-TLB release notes
 ======================
 
+Release 1.0 is described in sections 1 to 4, release 1.1 in section 5.
+
 1 Release 1.0
 =============
 
@@ -103,3 +105,97 @@ The following limits are known at this release.
 * The synthesized count of 70,691 cells (``base``) is 41% above the
   estimate of 50,000 cells, and ``ras`` adds 5,421 against the 4,000
   planned.
+
+5 Release 1.1
+=============
+
+5.1 What changed
+----------------
+
+Release 1.1 recovers area and power of both revisions in the outline, pins
+and locked limits of release 1.0, so that either 1.1 revision takes a 1.0
+slot. Its design and flow are commit d37561a; the commits after it add
+records and documents only. Against release 1.0 only the layout flow
+changed: the RTL, the constraints, the synthesis script and the locked
+limits are those of release 1.0. The testbench and the upsets test carry
+the checks added after release 1.0 (case 3g, the re-entry counter check),
+and the project's sign-off configuration carries the goals of release 1.1.
+The flow's changes, each recorded with its cause:
+
+* Leaf clock buffers that drive register clock pins alone are no longer
+  ``BUFx12f`` cells: they take a ``BUFx4f`` where the slew at their
+  registers stays within 60 ps at SS by the placement estimate, else a
+  ``BUFx6f`` (r23, r24).
+* The tree builder forms leaf clusters of up to 64 registers over 60 um,
+  and aims at a clock slew of 130 ps at SS; its leaves still stay far below
+  that (r24).
+* Setup repair aims 10 ps above the setup goal of +60 ps at SS, and hold
+  repair adds no delay where the setup slack would fall below it (r24).
+
+5.2 Sign-off
+------------
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` ran as one target from a
+clean checkout of commit d37561a (run r25). Both layouts were rebuilt
+(``base`` DEF fa8b331fd650584f..., ``ras`` DEF 64d7e5b5df348aa4...), the
+own checks and the abstracts check passed, and the command ended as below.
+
+==========  ====================  =============================================
+Revision    Verdict               Open
+==========  ====================  =============================================
+``base``    SIGNOFF OPEN          goals synth_cells and cell_area_um2; every
+                                  other check passed (28 passed)
+``ras``     SIGNOFF OPEN          goals synth_cells and cell_area_um2; every
+                                  other check passed (29 passed)
+==========  ====================  =============================================
+
+SIGNOFF OPEN is not signed off. The two goals are on the pending list with
+their causes, and ``signoff run --release``, whose bars allow nothing open,
+was not run: it cannot pass while they are missed. Every check that release
+1.0 passed passed again. The abstracts check compared each 1.1 revision's
+views with those of release 1.0, rebuilt from commit 699e404 byte-identical,
+and found them equal in outline, 1,781 pins with the M7 supply pins, and
+Liberty pin lists (r24).
+
+5.3 Figures against release 1.0
+-------------------------------
+
+==============================================  ==============  ==============  ==============  ==============
+Figure                                          ``base`` 1.0    ``base`` 1.1    ``ras`` 1.0     ``ras`` 1.1
+                                                (r17)           (r25)           (r16)           (r25)
+==============================================  ==============  ==============  ==============  ==============
+Synthesized cells (goal 60,000; 65,250)         70,691          70,691          76,112          76,112
+Standard-cell area, um2 (goal 12,809; 13,424)   13,482.7        13,193.6        14,131.1        13,856.0
+Power at TT, workload, mW (goal 162.1; 163.1)   165.07          162.05          166.08          162.74
+Setup at SS, func, ps (goal +60)                +121.7          +121.7          +124            +142.5
+Hold, worst corner, ps                          +10.3           +9.7            +9.5            +9.8
+Clock latency, mean at SS, ps                   373.1           377.8           369.5           395.8
+Port skew, ps (at most 53.3)                    15.4            21.6            15.9            22.3
+Clock pin slew at TT, ps (limit 60)             28.6            42.1            35.1            44.6
+Static drop per rail                            1.27%           1.27%           1.27%           1.27%
+==============================================  ==============  ==============  ==============  ==============
+
+5.4 Known weak points
+---------------------
+
+The points of section 4 stand, except that the synthesized count now has
+its own goal. In addition:
+
+* Release 1.1 misses two of its goals in each revision: the synthesized
+  cells (70,691 in ``base`` against 60,000, 76,112 in ``ras`` against
+  65,250) and the standard-cell area (13,193.6 um2 in ``base`` against
+  12,809, 13,856.0 in ``ras`` against 13,424). The register inverters, a
+  quarter of the cells, remain: storing registers as their complement
+  removes most of them, but the sign-off's RTL check then fails (r22). The
+  area was attempted three ways (leaf clock buffers and clusters, fewer
+  placement buffers, registers stored as their complement; r22 to r24).
+* The power goals are met by small margins: 0.05 mW in ``base`` and
+  0.36 mW in ``ras``, from the command's power estimate with
+  typical-only macro views.
+* The clock tree has changed. The insertion delay, the port skew and the
+  clock pin slew are given above and in "Gifu-TLB integration notes",
+  section 2.2; a chip tree balanced to release 1.0 must be balanced again.
+  The two revisions no longer share one clock arrival: ``ras`` takes the
+  clock 18.0 ps later than ``base`` at SS, 13.8 ps at TT and 11.7 ps at FF
+  (within 2 ps in release 1.0), so a tree balanced to one revision takes
+  that difference out of the other's port budgets.

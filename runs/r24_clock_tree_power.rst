@@ -64,12 +64,12 @@ Flow figure, final stage               r23 flow     margin only  margin and   ho
                                        4,430 /      4,804 /      4,853 /      4,848 /
                                        8,553        9,123        8,515        8,865
 ``ras`` design area (um2)              18,303       18,401       18,349       18,374
-Power, command (mW), ``base``/``ras``  163.63 (r23)              162.84 /
-                                       / not run                 163.42
+``base`` power, command (mW)           163.63                    162.84
+``ras`` power, command (mW)            not run                   163.42
 =====================================  ===========  ===========  ===========  ===========
 
-Design area counts the macros (4,438 um2) and the tap cells with the
-standard cells. The margin on the hold repair alone left ``ras`` at
+Design area is the flow's figure, with the macros and tap cells counted
+in; the power of the r23 flow is r23's whole run. The margin on the hold repair alone left ``ras`` at
 +50.3 ps, so the setup repair's margin is needed as well. With both
 changes ``ras`` has +149 ps in the flow and ``base`` loses 64 um2.
 
@@ -138,12 +138,12 @@ the design area less the 4,406 um2 that separate the two figures in r23, is
 about 13,194 um2 for ``base`` (goal 12,809) and 13,856 um2 for ``ras``
 (goal 13,424); r25 gives the command's figures.
 
-The clock arrives later: the port registers' mean late arrival at SS is
-398.0 ps over all registers of ``base`` (r17: 373.1) and 419.4 ps in
-``ras``, and the port registers lie within 22.4 ps of that mean under the
-constraints' 5% derate (``make port-registers`` and
-``runs/breakdown/clock_arrival.tcl`` on the d37561a layouts), against the
-command's bound of 30 ps.
+The clock arrives later. Under the constraints' 5% derate the mean late
+arrival of all registers at SS is 398.0 ps in ``base`` and 419.4 ps in
+``ras`` (``runs/breakdown/clock_arrival.tcl`` on the d37561a layouts), and
+every port register lies within 22.4 ps of that mean (the port tables of
+``make port-registers`` against it). The command's figures without the
+derate, from r25, are in "Gifu-TLB release notes", section 5.3.
 
 .. image:: img/r24_base_final_layout.png
 

@@ -310,3 +310,14 @@ macros (4,226 um2) and taps (180 um2) counted in.
      - 2,125 and 2,188 clock cells
      - about 13,194 and 13,856
      - r24_clock_tree_power.rst
+   * - r25 (base, ras)
+     - d37561a
+     - release 1.1: ``make signoff`` with ``--record`` from a clean checkout, layouts as r24; SIGNOFF OPEN in both, only the goals of cells and area open (28 and 29 passed); power 162.05 and 162.74 mW
+     - +121.7, +142.5
+     - 0
+     - +9.7, +9.8 (FF)
+     - 0
+     - 0 (88 windows)
+     - 70,691 and 76,112 (synthesis)
+     - 13,194 and 13,856
+     - r25_release_1_1.rst
