@@ -83,7 +83,6 @@ module gifu_ctrl
   output logic                     demap_complete,
   output logic                     demap_done,
 
-  output logic                     event_replay,
   input  logic                     tag_error,
   output logic                     ras_error
 );
@@ -181,7 +180,18 @@ module gifu_ctrl
   assign choice_replay = choice_reentry | choice_wake;
   assign choice_slot   = choice_reentry ? reentry_slot : wake_slot;
   assign choice_lanes  = choice_reentry ? reentry_lanes : wake_lanes;
-  assign own_next      = advance ? choice : own;
+
+  // A new-request owner held by a stall gives up IN once ENABLE falls, so
+  // that no request is taken after the CTRL write has completed
+  always_comb begin
+    if (advance) begin
+      own_next = choice;
+    end else if ((own == OWN_NEW) & ~cfg_enable) begin
+      own_next = OWN_EMPTY;
+    end else begin
+      own_next = own;
+    end
+  end
 
   assign take_reentry = advance & choice_reentry;
   assign take_wake    = advance & choice_wake;
@@ -195,8 +205,8 @@ module gifu_ctrl
       lane_take_new    <= '0;
       lane_take_replay <= '0;
     end else begin
+      own <= own_next;
       if (advance) begin
-        own           <= choice;
         own_apb       <= choice_apb;
         after_message <= (choice == OWN_MESSAGE);
       end
@@ -252,7 +262,6 @@ module gifu_ctrl
   assign demap_accept   = dispatch & own_apb;
   assign dispatch_fill  = dispatch & (message_kind == MSG_FILL);
   assign dispatch_demap = dispatch & (message_kind != MSG_FILL);
-  assign event_replay   = advance & take_replay;
 
   // APB demap order against link arrivals
   always_ff @(posedge core_clk) begin

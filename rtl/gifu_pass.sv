@@ -51,6 +51,7 @@ module gifu_pass
   output logic [1:0]             pair_size,
   output logic                   pair_fault,
   output logic                   pair_install,
+  output logic                   pair_replay,
 
   // PICK results
   input  logic [LANES-1:0]       pick_select0,
@@ -75,7 +76,9 @@ module gifu_pass
   output logic [LANES-1:0]       bcast_select1,
   output logic [STATE_WIDTH-1:0] bcast_state,
 
-  output logic                   status_busy
+  output logic                   status_busy,
+  output logic                   status_replay,
+  output logic                   status_fill
 );
 
   // Stages: 0 IN, 1 PAIR, 2 PICK, 3 CAM, 4 SEL, 5 DATA (BCAST reads stage 5)
@@ -90,6 +93,7 @@ module gifu_pass
   logic [PMT_WIDTH-1:0]   fill_id    [0:4];
   logic                   install    [0:4];
   logic                   fresh;
+  logic [LAST:0]          replay;
   logic [LANES-1:0]       lanes;
   logic [ASID_WIDTH-1:0]  asid       [0:1];
   logic [1:0]             message    [0:1];
@@ -120,14 +124,17 @@ module gifu_pass
       for (int stage = 0; stage <= LAST; stage++) begin
         kind[stage] <= PASS_NONE;
       end
-      fresh <= 1'b0;
-      lanes <= '0;
+      fresh  <= 1'b0;
+      replay <= '0;
+      lanes  <= '0;
     end else if (advance) begin
       for (int stage = 1; stage <= LAST; stage++) begin
-        kind[stage] <= kind[stage-1];
+        kind[stage]   <= kind[stage-1];
+        replay[stage] <= replay[stage-1];
       end
-      kind[0] <= in_kind_next;
-      fresh   <= take_new & req_valid;
+      kind[0]   <= in_kind_next;
+      replay[0] <= take_replay;
+      fresh     <= take_new & req_valid;
       if (take_new) begin
         lanes <= req_valid ? req_mask : '0;
       end else if (take_replay) begin
@@ -212,6 +219,7 @@ module gifu_pass
   assign pair_size        = size[1];
   assign pair_fault       = fault[1];
   assign pair_install     = install[1];
+  assign pair_replay      = replay[1];
 
   assign cam_select0 = select0[2];
   assign cam_select1 = select1[2];
@@ -230,10 +238,16 @@ module gifu_pass
 
   always_comb begin
     status_busy = 1'b0;
+    status_fill = 1'b0;
     for (int stage = 0; stage <= LAST; stage++) begin
       status_busy = status_busy | (kind[stage] != PASS_NONE);
     end
+    for (int stage = 0; stage <= 4; stage++) begin
+      status_fill = status_fill | (kind[stage] == PASS_FILL);
+    end
   end
+
+  assign status_replay = |replay;
 
   // ==========================================================================
   // Checks

@@ -41,6 +41,7 @@ module gifu_pmt
   input  logic                        data_bypass,
   input  logic [PMT_WIDTH-1:0]        data_fill_id,
   input  logic                        data_fill_install,
+  input  logic                        data_fill_dropped,
   input  logic [1:0]                  data_lookup,
   input  logic [1:0]                  data_hit,
   input  logic [1:0]                  data_parity_error,
@@ -62,6 +63,10 @@ module gifu_pmt
   output logic [PMT_ENTRIES-1:0]      entry_pending,
   output logic                        entry_free_any,
   output logic                        entry_all_free,
+
+  // passes that can still take a FILLED entry's data
+  input  logic                        replay_open,
+  input  logic                        fill_open,
 
   // walk requests
   input  logic                        walk_credit_available,
@@ -395,6 +400,7 @@ module gifu_pmt
   logic [PMT_ENTRIES-1:0] allocate_mask1;
   logic [PMT_ENTRIES-1:0] walk_mask;
   logic [PMT_ENTRIES-1:0] done_mask;
+  logic                   release_filled;
 
   assign allocate_mask0 = (advance & allocate[0]) ? free_first : '0;
   assign allocate_mask1 = (advance & allocate[1]) ? allocate_entry1 : '0;
@@ -405,8 +411,9 @@ module gifu_pmt
   // take the id before this fill frees it again.
   always_comb begin
     for (int entry = 0; entry < PMT_ENTRIES; entry++) begin
-      done_mask[entry] = advance & (data_kind == PASS_FILL) & data_fill_install
-                       & (data_fill_id == PMT_WIDTH'(entry));
+      done_mask[entry] = (advance & (data_kind == PASS_FILL) & data_fill_install
+                          & ~data_fill_dropped & (data_fill_id == PMT_WIDTH'(entry)))
+                       | release_filled;
     end
   end
 
@@ -591,6 +598,12 @@ module gifu_pmt
     assign fill_poisoned  = (message_kind == MSG_FILL) & state_sent[message_id]
                           & poisoned_now[message_id];
 
+    // A fill that found no usable micro-TLB entry leaves its entry FILLED,
+    // so that its woken lanes take the translation from here. With no fill
+    // before DATA, every FILLED entry is such a one, and it is freed once no
+    // woken lanes are left to replay.
+    assign release_filled = ~replay_open & ~fill_open;
+
     // A poisoned entry at the queue head leaves without a walk or a credit,
     // and wait_clear drops its wait bits as after a fill. Its merges were all
     // decided before the drop, so their bits are set by the cycle after it
@@ -723,8 +736,10 @@ module gifu_pmt
     end
   end else begin : g_base
     logic inject_unused;
+    logic open_unused;
 
     assign inject_unused    = inject_tag | inject_flip | inject_sent;
+    assign open_unused      = replay_open | fill_open;
     assign poisoned_now     = '0;
     assign entry_disabled   = '0;
     assign entry_lost       = '0;
@@ -735,6 +750,7 @@ module gifu_pmt
     assign write_vpn        = data_vpn;
     assign inject_used      = 1'b0;
     assign event_tag_error  = '0;
+    assign release_filled   = 1'b0;
   end
 
   // ==========================================================================

@@ -58,7 +58,8 @@ module gifu_replay
   input  logic                        entry_free_any,
   input  logic [PMT_ENTRIES-1:0]      wait_clear,
 
-  output logic                        status_slot_any
+  output logic                        status_slot_any,
+  output logic                        status_wake
 );
 
   // ==========================================================================
@@ -240,6 +241,8 @@ module gifu_replay
   always_ff @(posedge clk) begin
     wake_slot <= eligible_index;
   end
+
+  assign status_wake = eligible_any | wake_valid;
 
   // The candidate's lanes do not change while it waits, so they are selected
   // in the cycle it is taken.

@@ -148,7 +148,6 @@ module gifu_tlb
   logic       out_demap;
   logic [1:0] count_next;
   logic       transfer;
-  logic       event_replay;
 
   gifu_ctrl #(
     .CENTRE_COPIES (CENTRE_COPIES),
@@ -215,7 +214,6 @@ module gifu_tlb
     .transfer            (transfer),
     .demap_complete      (demap_complete),
     .demap_done          (demap_done),
-    .event_replay        (event_replay),
     .tag_error           (tag_error),
     .ras_error           (ras_error)
   );
@@ -242,6 +240,7 @@ module gifu_tlb
   logic [1:0]            pair_size;
   logic                  pair_fault;
   logic                  pair_install;
+  logic                  pair_replay;
 
   logic [1:0]           pick_lookup;
   logic [VPN_WIDTH-1:0] pick_vpn0;
@@ -265,6 +264,8 @@ module gifu_tlb
   logic [LANES-1:0]       bcast_select1;
   logic [STATE_WIDTH-1:0] bcast_state;
   logic                   pass_busy;
+  logic                   pass_replay;
+  logic                   pass_fill;
 
   gifu_pass u_pass (
     .clk               (core_clk),
@@ -307,6 +308,7 @@ module gifu_tlb
     .pair_size         (pair_size),
     .pair_fault        (pair_fault),
     .pair_install      (pair_install),
+    .pair_replay       (pair_replay),
     .pick_select0      (pick_select0),
     .pick_select1      (pick_select1),
     .pick_bypass       (pick_bypass),
@@ -322,7 +324,9 @@ module gifu_tlb
     .bcast_select0     (bcast_select0),
     .bcast_select1     (bcast_select1),
     .bcast_state       (bcast_state),
-    .status_busy       (pass_busy)
+    .status_busy       (pass_busy),
+    .status_replay     (pass_replay),
+    .status_fill       (pass_fill)
   );
 
   // ==========================================================================
@@ -407,6 +411,7 @@ module gifu_tlb
   logic [1:0]                 data_fault;
   logic [1:0][VPN_WIDTH-1:0]  data_vpn;
   logic [ASID_WIDTH-1:0]      data_asid;
+  logic                       data_fill_dropped;
   logic [1:0]                 event_multi_hit;
   logic [TLB_COUNT_WIDTH-1:0] event_tlb_tag_error;
 
@@ -444,6 +449,7 @@ module gifu_tlb
     .data_fault        (data_fault),
     .data_vpn          (data_vpn),
     .data_asid         (data_asid),
+    .data_fill_dropped (data_fill_dropped),
     .event_multi_hit   (event_multi_hit),
     .event_tag_error   (event_tlb_tag_error)
   );
@@ -468,6 +474,7 @@ module gifu_tlb
   logic                   event_fill;
   logic                   event_fill_error;
   logic [PMT_WIDTH:0]     event_pmt_tag_error;
+  logic                   replay_open;
 
   gifu_pmt #(
     .RAS (RAS)
@@ -498,6 +505,7 @@ module gifu_tlb
     .data_bypass           (data_bypass),
     .data_fill_id          (data_fill_id),
     .data_fill_install     (data_fill_install),
+    .data_fill_dropped     (data_fill_dropped),
     .data_lookup           (data_lookup),
     .data_hit              (data_hit),
     .data_parity_error     (data_parity_error),
@@ -515,6 +523,8 @@ module gifu_tlb
     .entry_pending         (entry_pending),
     .entry_free_any        (entry_free_any),
     .entry_all_free        (entry_all_free),
+    .replay_open           (replay_open),
+    .fill_open             (pass_fill),
     .walk_credit_available (walk_credit_available),
     .walk_send             (walk_send),
     .walk_id               (walk_id),
@@ -535,6 +545,7 @@ module gifu_tlb
   // Replay slots and state memory
   // ==========================================================================
   logic slot_any;
+  logic slot_wake;
   logic pick_reentry;
   logic bcast_lookup;
 
@@ -580,8 +591,12 @@ module gifu_tlb
     .entry_pending   (entry_pending),
     .entry_free_any  (entry_free_any),
     .wait_clear      (wait_clear),
-    .status_slot_any (slot_any)
+    .status_slot_any (slot_any),
+    .status_wake     (slot_wake)
   );
+
+  // Woken lanes not yet past BCAST of their replay
+  assign replay_open = slot_wake | reentry_valid | take_replay | pass_replay;
 
   // ==========================================================================
   // Output register and skid, centre part
@@ -667,8 +682,17 @@ module gifu_tlb
   logic        status_idle;
 
   logic event_request;
+  logic event_replay;
+  logic advance_before;
 
-  assign event_request = advance_centre[6] & in_fresh;
+  // A request counts in the cycle after its transfer, also when a stall
+  // keeps it in the input register, and a replay at PICK unless in bypass
+  always_ff @(posedge core_clk) begin
+    advance_before <= advance_centre[6];
+  end
+
+  assign event_request = in_fresh & advance_before;
+  assign event_replay  = advance_centre[6] & pair_replay & ~pick_bypass;
 
   // Idle is registered to keep the wide reduction off the register read path
   always_ff @(posedge core_clk) begin

@@ -46,6 +46,7 @@ module gifu_utlb
   output logic [1:0]                data_fault,
   output logic [1:0][VPN_WIDTH-1:0] data_vpn,
   output logic [ASID_WIDTH-1:0]     data_asid,
+  output logic                      data_fill_dropped,
 
   // events
   output logic [1:0]                event_multi_hit,
@@ -105,7 +106,8 @@ module gifu_utlb
     .gated_clk   (key_clk)
   );
 
-  // Demap keys ignore VPN bits below their own page size, on top of the tag's mask
+  // Demap keys ignore VPN bits below their own page size, on top of the tag's
+  // mask. Size 3 demaps as 2 MB.
   always_ff @(posedge key_clk) begin
     for (int group = 0; group < GROUPS; group++) begin
       key_vpn0[group]        <= pick_vpn0;
@@ -113,7 +115,7 @@ module gifu_utlb
       key_asid[group]        <= pick_asid;
       key_ignore_vpn[group]  <= pick_demap & (pick_message != MSG_DEMAP_PAGE);
       key_ignore_asid[group] <= pick_demap & (pick_message == MSG_DEMAP_ALL);
-      key_mask_mid[group]    <= pick_demap & (pick_size == SIZE_2M);
+      key_mask_mid[group]    <= pick_demap & pick_size[1];
       key_mask_low[group]    <= pick_demap & (pick_size != SIZE_4K);
     end
     key_size    <= pick_size;
@@ -630,6 +632,16 @@ module gifu_utlb
       end
     end
 
+    // A fill with no usable entry writes nothing; the pending-miss table
+    // then keeps its translation for the waiting lanes
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        data_fill_dropped <= 1'b0;
+      end else if (advance) begin
+        data_fill_dropped <= select_fill & ~fill_place;
+      end
+    end
+
     always_comb begin
       bad_count = '0;
       for (int entry = 0; entry < TLB_ENTRIES; entry++) begin
@@ -647,18 +659,19 @@ module gifu_utlb
   end else begin : g_base
     logic inject_unused;
 
-    assign inject_unused   = inject_tag | inject_flip;
-    assign tag_disabled    = '0;
-    assign qualify0        = '1;
-    assign qualify1        = '1;
-    assign found_bad       = '0;
-    assign usable          = '1;
-    assign spare_first     = '0;
-    assign spare_index     = '0;
-    assign fill_place      = 1'b1;
-    assign write_vpn       = match_vpn0;
-    assign inject_tag_used = 1'b0;
-    assign event_tag_error = '0;
+    assign inject_unused     = inject_tag | inject_flip;
+    assign tag_disabled      = '0;
+    assign qualify0          = '1;
+    assign qualify1          = '1;
+    assign found_bad         = '0;
+    assign usable            = '1;
+    assign spare_first       = '0;
+    assign spare_index       = '0;
+    assign fill_place        = 1'b1;
+    assign data_fill_dropped = 1'b0;
+    assign write_vpn         = match_vpn0;
+    assign inject_tag_used   = 1'b0;
+    assign event_tag_error   = '0;
 
     // Clearing the used bits leaves a valid entry that is not used, so a
     // victim is always found.
