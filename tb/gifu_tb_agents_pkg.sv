@@ -43,6 +43,7 @@ package gifu_tb_agents_pkg;
     longint      first_accept_after_rise = -1;
     bit          accept_forbidden = 1'b0;
     longint      accept_forbidden_from = 0;
+    int          forbidden_accepts = 0;
 
     // ras_error: tied low in base; in ras raised only after a tag error
     // injection and held until a core reset
@@ -154,8 +155,10 @@ package gifu_tb_agents_pkg;
           accepted_total++;
           if (first_accept_after_rise < 0)
             first_accept_after_rise = now_cycle;
-          if (accept_forbidden && now_cycle >= accept_forbidden_from)
+          if (accept_forbidden && now_cycle >= accept_forbidden_from) begin
+            forbidden_accepts++;
             fail("request accepted while CTRL.ENABLE is 0");
+          end
           board.accept(now_cycle, vif.req_state, vif.req_asid, vif.req_mask, va);
           // A slot frees once its last lanes are decided, so at most the
           // stages after that (S6, S7, output register, skid) hold more.

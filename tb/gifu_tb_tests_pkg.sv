@@ -539,6 +539,74 @@ package gifu_tb_tests_pkg;
     endtask
 
     // ==========================================================================
+    // Page demap of size 3, from the link and from APB
+    // ==========================================================================
+    // The demap's VPN lies in another 64 KB block of the pages' 2 MB region,
+    // so only a 2 MB compare removes them. An ASID demap first empties the
+    // address space, so that each source starts from the same two entries.
+    task check_size3_demap(inout int demaps);
+      logic [7:0] asid      = 8'h3C;
+      va_t        lane_va   = 48'h009A_5432_3BDB;
+      vpn_t       demap_vpn = 36'h0_09A5_4245;
+      pt_entry    entries[2];
+      vpn_t       pages[2];
+      vpn_t       first_page[$];
+      ppn_t       new_ppns[2][2] = '{'{28'h0FE_DCBA, 28'h098_7650},
+                                     '{28'h024_6813, 28'h013_5790}};
+
+      // a 4 KB and a 64 KB page of 2 MB region 4D2A1
+      entries[0] = table_ref.add(asid, lane_va[47:12], SIZE_4K, 28'h0AB_CDEF, 1'b0);
+      entries[1] = table_ref.add(asid, 36'h0_09A5_43A0, SIZE_64K, 28'h012_3450, 1'b0);
+      pages[0]   = lane_va[47:12];
+      pages[1]   = 36'h0_09A5_43A7;
+      first_page.push_back(pages[0]);
+
+      for (int source = 0; source < 2; source++) begin
+        string    step = (source == 0) ? "size 3 page demap from the link" :
+                                         "size 3 page demap from APB";
+        lsu_req_t request;
+        int       walks_before[2];
+
+        wait_demap(mmu.demap(KIND_DEMAP_ASID, asid, '0, SIZE_4K), step);
+        demaps++;
+
+        // both pages walked and installed
+        foreach (pages[i])
+          walks_before[i] = mmu.walks_of(asid, pages[i]);
+        request = ordered_request(asid, first_page);
+        request.va[0] = lane_va;
+        send(request);
+        send_page(asid, pages[1]);
+        drain(step);
+        foreach (pages[i])
+          if (mmu.walks_of(asid, pages[i]) - walks_before[i] != 1)
+            fail($sformatf("%s: page %09h walked %0d times to install it, expected 1", step,
+                           pages[i], mmu.walks_of(asid, pages[i]) - walks_before[i]));
+
+        // new mappings, then the demap
+        foreach (entries[i])
+          table_ref.remap(entries[i], new_ppns[source][i], 1'b0);
+        if (source == 0)
+          wait_demap(mmu.demap(KIND_DEMAP_PAGE, asid, demap_vpn, 2'd3), step);
+        else
+          apb_demap(KIND_DEMAP_PAGE, asid, demap_vpn, 2'd3, step);
+        demaps++;
+
+        // each page walked again for its new PPN
+        foreach (pages[i])
+          walks_before[i] = mmu.walks_of(asid, pages[i]);
+        send(request);
+        send_page(asid, pages[1]);
+        drain(step);
+        foreach (pages[i])
+          if (mmu.walks_of(asid, pages[i]) - walks_before[i] != 1)
+            fail($sformatf("%s: page %09h walked %0d times after the demap, expected 1", step,
+                           pages[i], mmu.walks_of(asid, pages[i]) - walks_before[i]));
+      end
+      quiesce("size 3 page demap");
+    endtask
+
+    // ==========================================================================
     // Core reset against a core register access, at every phase
     // ==========================================================================
     task check_access_across_core_reset();
@@ -1160,6 +1228,8 @@ package gifu_tb_tests_pkg;
         drain("APB demap");
       end
 
+      check_size3_demap(demaps);
+
       // mixed traffic with demaps of every kind from both sources
       ports.xl_ready_percent = 75;
       mmu.latency_min = 4;
@@ -1333,6 +1403,21 @@ package gifu_tb_tests_pkg;
     // ==========================================================================
     // Registers, counters, bypass, enable, error injection, fill errors
     // ==========================================================================
+    // xl_ready low and hits offered until req_ready has stayed low for 20 cycles
+    task hold_pipeline(logic [7:0] asid, vpn_t vpn, int requests, string step);
+      int low_cycles = 0;
+      ports.xl_ready_percent = 0;
+      for (int i = 0; i < requests; i++)
+        send_page(asid, vpn);
+      for (int wait_cycles = 0; wait_cycles < 400 && low_cycles < 20; wait_cycles++) begin
+        cycles(1);
+        low_cycles = (ports.offering && vif.seen_req_ready === 1'b0) ? low_cycles + 1 : 0;
+      end
+      if (low_cycles < 20)
+        fail($sformatf("%s: req_ready did not stay low with xl_ready low and a request offered",
+                       step));
+    endtask
+
     task test_registers();
       pt_entry hot[$];
       pt_entry cold[$];
@@ -1503,6 +1588,29 @@ package gifu_tb_tests_pkg;
       if (mmu.walks_seen != walks_before)
         fail("bypass: walks were sent");
 
+      // The first pass misses with BYPASS = 0 and the replay after the fill
+      // runs in bypass, so only the first pass counts.
+      begin
+        string step = "replay in bypass";
+        vpn_t  page[$];
+        int    replays_before;
+        int    transfers_before;
+        page.push_back(cold[next_cold++].base);
+        counter_read(CNT_LOOKUPS, lookups_before);
+        counter_read(CNT_REPLAYS, replays_before);
+        counter_read(CNT_TRANSFERS, transfers_before);
+        mmu.hold_walks = 1'b1;
+        send(make_request(asids[space], page, 16'hC3C3));
+        wait_held(1, step);
+        set_bypass(1'b1);
+        mmu.release_walks(1'b1);
+        quiesce(step);
+        counter_expect(CNT_LOOKUPS, lookups_before + 1, step);
+        counter_expect(CNT_REPLAYS, replays_before, step);
+        counter_expect(CNT_TRANSFERS, transfers_before + 1, step);
+        set_bypass(1'b0);
+      end
+
       // enable: no request accepted while CTRL.ENABLE = 0, replays still finish
       mmu.hold_walks = 1'b1;
       send_page(asids[space], cold[next_cold++].base);
@@ -1519,6 +1627,52 @@ package gifu_tb_tests_pkg;
       ports.accept_forbidden = 1'b0;
       reg_write(REG_CTRL, 32'h1);
       drain("enable");
+
+      // ENABLE cleared while the pipeline is held, then xl_ready raised
+      // 0 to 15 cycles after the write has completed
+      begin
+        pt_entry target = hot[2];
+        int      delays[6] = '{0, 3, 6, 9, 12, 15};
+        send_page(asids[space], vpn_in(target));
+        drain("enable against a held pipeline");
+        foreach (delays[round]) begin
+          string step = $sformatf("enable against a held pipeline, round %0d", round);
+          int    forbidden_before = ports.forbidden_accepts;
+          hold_pipeline(asids[space], vpn_in(target), 16, step);
+          reg_write(REG_CTRL, 32'h0);
+          ports.accept_forbidden      = 1'b1;
+          ports.accept_forbidden_from = now_cycle + 1;
+          cycles(delays[round]);
+          ports.xl_ready_percent = 100;
+          cycles(60);
+          if (ports.forbidden_accepts != forbidden_before)
+            fail($sformatf("%s: %0d requests accepted after CTRL.ENABLE = 0 completed, xl_ready raised %0d cycles later",
+                           step, ports.forbidden_accepts - forbidden_before, delays[round]));
+          ports.accept_forbidden = 1'b0;
+          reg_write(REG_CTRL, 32'h1);
+          drain(step);
+        end
+      end
+
+      // Requests accepted while a translation waits at the xl_ port count
+      // at once, not when the pipeline moves on.
+      begin
+        string   step = "requests behind a held translation";
+        pt_entry target = hot[3];
+        int      requests_before;
+        int      accepted_before;
+        counter_read(CNT_REQUESTS, requests_before);
+        accepted_before = ports.accepted_total;
+        send_page(asids[space], vpn_in(target));
+        drain(step);
+        hold_pipeline(asids[space], vpn_in(target), 14, step);
+        cycles(80);
+        counter_expect(CNT_REQUESTS, requests_before + ports.accepted_total - accepted_before,
+                       step);
+        ports.xl_ready_percent = 100;
+        drain(step);
+        counter_expect(CNT_REQUESTS, requests_before + 15, {step, ", drained"});
+      end
 
       // fill errors: counted, nothing changes, credit returned
       quiesce("fill errors");
@@ -3244,6 +3398,66 @@ package gifu_tb_tests_pkg;
                                              CNT_WALKS: 3, CNT_HITS: 5, default: -1});
     endtask
 
+    // ------------------------------------------------------------ all disabled
+    // Each round disables one micro-TLB entry. Its fill stores a bad tag, the
+    // replay finds it, and the page is walked again. Once every entry is
+    // disabled a fill can install nothing, and the lanes waiting on its walk
+    // must still resolve with its translation.
+    task ras_all_entries_disabled();
+      string      step = "every micro-TLB entry disabled";
+      logic [7:0] asid = asids[ras_space];
+      vpn_t       page;
+      bit         translated = 1'b1;
+
+      ras_restart(step);
+      mmu.latency_min = 0;
+      mmu.latency_max = 0;
+      for (int round = 0; round < tlb_entries && translated; round++) begin
+        inject(INJECT_TLB_TAG);
+        miss_translated(asid, fresh_page(), 2, $sformatf("%s, round %0d", step, round),
+                        translated);
+      end
+      if (translated) begin
+        counts_expect({step, ", rounds"}, '{CNT_PARITY_ERRORS: tlb_entries, CNT_FILL_ERRORS: 0,
+                                           default: -1});
+        page = fresh_page();
+        miss_translated(asid, page, 2, {step, ", new page"}, translated);
+      end
+      if (translated)
+        miss_translated(asid, page, 2, {step, ", same page again"}, translated);
+      if (translated)
+        miss_translated(asid, fresh_page(), 2, {step, ", another new page"}, translated);
+      mmu.latency_min = 8;
+      mmu.latency_max = 20;
+
+      // a miss that never resolves walks on, so only a core reset ends it
+      if (!translated) begin
+        core_reset(6);
+        wait_ready(step);
+        return;
+      end
+      quiesce(step);
+      wait_idle(step);
+      status_expect(step, 1'b1);
+    endtask
+
+    // one request on a page that misses, translated within 200 cycles
+    task miss_translated(logic [7:0] asid, vpn_t page, int walk_limit, string step,
+                         output bit translated);
+      int     walks_before = mmu.walks_of(asid, page);
+      longint start = now_cycle;
+      send_page(asid, page);
+      while ((!ports.idle() || board.outstanding() != 0) && now_cycle - start < 200)
+        cycles(1);
+      translated = ports.idle() && board.outstanding() == 0;
+      if (!translated)
+        fail($sformatf("%s: request on page %09h not translated within 200 cycles, %0d walks",
+                       step, page, mmu.walks_of(asid, page) - walks_before));
+      else if (mmu.walks_of(asid, page) - walks_before > walk_limit)
+        fail($sformatf("%s: page %09h walked %0d times, expected at most %0d", step, page,
+                       mmu.walks_of(asid, page) - walks_before, walk_limit));
+    endtask
+
     // ------------------------------------------------------------ D3
     // Each poisoned entry is the lowest free one, so allocation must move
     // up past it. Once all sixteen are poisoned, misses wait for a core
@@ -3490,6 +3704,7 @@ package gifu_tb_tests_pkg;
       ras_every_entry(1, 1'b0);
       ras_every_entry(0, 1'b1);
       ras_every_entry(1, 1'b1);
+      ras_all_entries_disabled();
       ras_lowest_entries();
       ras_traffic(12000, pool);
       ras_resets(pool);
