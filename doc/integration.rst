@@ -93,7 +93,8 @@ reset, so the block still captures a message sent in the 5th cycle after the
 rise, and the MMU's quiet period of section 3 stays 4 cycles.
 
 At power-up both resets must be low together for at least 4 ``apb_clk``
-cycles.
+cycles. After each rise of ``apb_rst_n``, the APB bus master must sample no
+setup phase at the first 5 ``apb_clk`` edges that sample the pin high.
 
 Either reset can be applied alone. A reset of ``core_clk`` alone drops the
 block's requests in flight, which is why the load-store unit is reset with

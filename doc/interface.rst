@@ -170,6 +170,10 @@ depend on ``req_valid`` in the same cycle.
   empty cycle after a fill or demap;
 * while the pipeline is held because a translation is not accepted.
 
+The pipeline is held once the output register and both skid entries hold
+translations; until then passes advance and requests are accepted while
+``xl_ready`` is 0.
+
 ``req_ready`` may also be 0 in other cycles. Only the throughput figures of
 section 4.5 bound how often.
 
@@ -236,7 +240,8 @@ and other requests can be accepted in between.
 
 CTRL.ENABLE = 0 stops the acceptance of requests only. Accepted requests,
 replays, fills and demaps go on. A pass in bypass (CTRL.BYPASS = 1) resolves
-all active lanes it carries, looks nothing up and changes no counter other
+all active lanes it carries in one translation, whatever the number of
+pages, looks nothing up and changes no counter other
 than REQUESTS and TRANSFERS. Each pass follows the BYPASS value that it
 samples in the pipeline. When an APB write to CTRL completes, the new value
 is already in effect in the core.
@@ -395,8 +400,11 @@ effects.
 While the ``apb_clk`` logic is in reset, ``apb_pready`` is 0 and no access
 is accepted. A reset of ``apb_clk`` alone leaves the core registers as they
 were. An access in flight at that reset is lost, and a write in flight may or
-may not have taken effect. The first access after ``apb_rst_n`` rises works
-normally.
+may not have taken effect. Because the ``apb_clk`` logic leaves reset up to
+4 cycles after the pin rises (section 9), one more when the pin is released
+asynchronously, the bus master samples no setup phase at the first 5
+``apb_clk`` edges that sample ``apb_rst_n`` high. The first access after that
+works normally.
 
 The ``apb_clk`` side keeps its state through a reset of ``core_clk``
 alone, and section 6.2 gives the result of an access made meanwhile.
@@ -473,6 +481,7 @@ Bits     Name        Meaning
 A write with KIND other than 0 starts a demap with the fields as written and
 the current DEMAP_VPN, and sets DEMAP_BUSY. DEMAP_BUSY clears when the demap
 completes (section 5.4). A write with KIND = 0 only stores the fields.
+DEMAP_CMD reads back as written; KIND is not cleared when the demap starts.
 DEMAP_VPN may be written while DEMAP_BUSY = 1, and the demap in progress
 keeps the VPN that it took when its DEMAP_CMD was written.
 
@@ -672,7 +681,8 @@ entry, slot or id, the outcome or the statement that the order is free.
        and for size 3.
    * - A fill that finds its page present
      - The matching entry is rewritten. If several entries match, all are
-       invalidated and the victim is written. No duplicate is made.
+       invalidated and the victim, chosen from the valid and used bits before
+       that invalidation, is written. No duplicate is made.
    * - A multi-hit on a lookup port
      - The lookup is a miss, all matching entries are invalidated, and
        MULTI_HITS counts it once per port. The miss then merges or allocates

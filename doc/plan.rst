@@ -278,7 +278,9 @@ a demap would still hit the removed entry.
 
 PICK never holds. Once a pass is in S0, it is held only by the registered
 ``xl_ready``, which holds all stages together. A 2-entry skid buffer at the
-output register absorbs the cycle of delay in that register.
+output register absorbs the cycle of delay in that register. The pipeline is
+held once the output register and both skid entries hold translations; until
+then passes advance and requests are accepted while ``xl_ready`` is 0.
 
 A request of at most two pages that hits takes 7 cycles from the input
 register to the output register, one less than the limit of 8. The spare
@@ -528,8 +530,9 @@ reset, or when the core enters reset during the access, ends with
 ``apb_pslverr`` = 1. ID is answered normally.
 
 A reset of ``apb_clk`` alone leaves the ``core_clk`` registers as they were.
-An APB access in flight is lost, and the first access after ``apb_rst_n``
-rises works normally.
+An APB access in flight is lost. The bus master samples no setup phase at
+the first 5 ``apb_clk`` edges that sample ``apb_rst_n`` high, and the first
+access after that works normally.
 
 No port accepts a transfer while the logic behind it is in reset. During a
 core reset ``req_ready``, ``xl_valid``, ``mmu_walk_valid`` and
@@ -834,14 +837,25 @@ columns are evenly spaced on either side of the centre column, so each level
 has branches of equal length. The trunk from the pin to the centre is common
 to every tap.
 
-Below the taps the place-and-route tool's tree builder connects the sinks,
-each from its nearest tap. The centre column's sinks hang below taps 7 and 8,
-whose subtrees are therefore the deepest. The tree builder is given one skew
-bound for the whole clock so that the other subtrees are matched to them.
+The centre column has a tap of its own on the centre node. Each register
+and clock gate of the centre column hangs below that tap, and every other
+one below the lane tap nearest to it along the strip. Below the taps the
+place-and-route tool's tree builder connects the sinks, building the trees
+behind the clock gates first. Every tap whose registers have an earlier mean
+arrival at SS than the latest tap's is then padded with a chain of buffers
+behind its tap buffer, until its mean is within half a buffer's delay of the
+latest.
 
-The SRAM clock pins are sinks of the same tree as the registers, not of a
-separate branch. This keeps hold at the macro inputs and setup from the
-macro outputs within the register tree's skew.
+The 21 SRAM clock pins are taken off ``core_clk`` before the tree is built,
+because the tree builder would otherwise give them a branch of their own.
+Once the register tree stands, each macro gets a clock buffer of its own
+beside the nearest leaf buffer that no clock gate feeds, driven from that
+leaf's input. The buffer is sized up, and moved up the tree one level at a
+time, until the macro is clocked 60 ps ahead of that leaf's registers at SS.
+The lead covers the macros' 50 ps hold time at every corner without hold
+buffers. Paths into the macros give up the lead from their setup slack,
+which is over 130 ps, and paths out of the macros gain it. The clock tree
+stage reports the arrival at each macro against its leaf's registers.
 
 The port registers of each interface sit within a few microns of their pins.
 Before global placement the placement stage packs the port registers of the
