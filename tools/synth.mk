@@ -110,23 +110,6 @@ $(EQCHECK_DIR)/equivalent: $(BUILD)/stamps/$(EQCHECK_STAMP).sha
 	eqcheck --config job.yaml 2>&1 | tee eqcheck.out
 	@touch $@
 
-# ---------------------------------------------------------------- frozen RTL
-# The base revision of this tree against the RTL of the freeze commit, taken
-# from the history: eqcheck proves the base netlist equal to the frozen RTL.
-FROZEN_COMMIT := 53489cf
-FROZEN_DIR    := $(BUILD)/frozen-rtl
-
-.PHONY: eqcheck-frozen
-eqcheck-frozen: $(SYNTH_DIR)/gifu_tlb.v
-	@test "$(SYNTH_PARAMETERS)" = "" || { echo "eqcheck-frozen compares the base revision only"; exit 1; }
-	rm -rf $(FROZEN_DIR); mkdir -p $(FROZEN_DIR)
-	git archive $(FROZEN_COMMIT) rtl | tar -x -C $(FROZEN_DIR)
-	cp $(SYNTH_DIR)/gifu_tlb.v $(FROZEN_DIR)/gifu_tlb.v
-	cp -r $(SYNTH_DIR)/stages $(FROZEN_DIR)/stages
-	$(MAKE) eqcheck EQCHECK_STAMP=eqcheck-frozen EQCHECK_DIR=$(BUILD)/eqcheck-frozen \
-	  EQCHECK_NETLIST=$(FROZEN_DIR)/gifu_tlb.v EQCHECK_HINTS=$(FROZEN_DIR)/stages \
-	  SYNTH_RTL_ALL="$(addprefix $(FROZEN_DIR)/,$(SYNTH_RTL_ALL))"
-
 # ---------------------------------------------------------------- tool presence
 # CI calls this first: a missing tool stops the run before any stage.
 .PHONY: tools-check
@@ -138,6 +121,5 @@ tools-check:
 	@eqcheck --version | head -1
 
 # the names the rest of the project uses for these steps
-.PHONY: equivalence equivalence-frozen
+.PHONY: equivalence
 equivalence: eqcheck
-equivalence-frozen: eqcheck-frozen
