@@ -27,6 +27,7 @@ $(error REVISION is base or ras, not $(REVISION))
 endif
 
 include tools/synth.mk
+include tools/previous.mk
 include tools/pnr.mk
 include tools/scan.mk
 include tools/views.mk
@@ -277,7 +278,7 @@ help:
 	@echo "make views model-ports  hand-off views of REVISION, SS model against flat timing"
 	@echo "make abstracts abstracts-cases"
 	@echo "make upsets upsets-base-fails  deposited upsets: ras must pass, base must fail"
-	@echo "make final gds check-final port-registers parity-paths equivalence-frozen"
+	@echo "make final gds check-final port-registers parity-paths equivalence-previous"
 	@echo "make signoff            both revisions from a clean checkout, then the command on each"
 	@echo "make signoff-revision   one revision's own checks and whole sign-off run"
 	@echo "every target takes REVISION=base (default) or REVISION=ras"

@@ -1,0 +1,140 @@
+// ----------------------------------------------------------------------------
+// gifu_pass_trimmed.v  Pass netlist without its added replay and fill flags
+// ----------------------------------------------------------------------------
+
+module gifu_pass_trimmed (
+  input  wire        clk,
+  input  wire        reset,
+  input  wire        scan_en,
+  input  wire        advance,
+
+  // IN owner and its sources
+  input  wire        take_new,
+  input  wire        take_replay,
+  input  wire        take_message,
+  input  wire [5:0]  own_slot,
+  input  wire [15:0] own_lanes,
+  input  wire        req_valid,
+  input  wire [15:0] req_mask,
+  input  wire [7:0]  req_asid,
+  input  wire [27:0] req_state,
+  input  wire [5:0]  free_slot,
+  input  wire [7:0]  read_asid,
+  input  wire [27:0] read_state,
+  input  wire [15:0] read_mask,
+  input  wire [1:0]  message_kind,
+  input  wire [3:0]  message_id,
+  input  wire [35:0] message_vpn,
+  input  wire [7:0]  message_asid,
+  input  wire [27:0] message_ppn,
+  input  wire [1:0]  message_size,
+  input  wire        message_fault,
+  input  wire        message_install,
+
+  // IN and PAIR
+  output wire [1:0]  in_kind,
+  output wire        in_fresh,
+  output wire [5:0]  in_slot,
+  output wire [15:0] in_lanes,
+  output wire [7:0]  in_asid,
+  output wire [27:0] in_state,
+  output wire [1:0]  pair_kind,
+  output wire [5:0]  pair_slot,
+  output wire [7:0]  pair_asid,
+  output wire [1:0]  pair_message,
+  output wire [35:0] pair_message_vpn,
+  output wire [27:0] pair_ppn,
+  output wire [1:0]  pair_size,
+  output wire        pair_fault,
+  output wire        pair_install,
+
+  // PICK results
+  input  wire [15:0] pick_select0,
+  input  wire [15:0] pick_select1,
+  input  wire        pick_bypass,
+
+  // CAM to BCAST
+  output wire [15:0] cam_select0,
+  output wire [15:0] cam_select1,
+  output wire        cam_bypass,
+  output wire [1:0]  data_kind,
+  output wire        data_bypass,
+  output wire [3:0]  data_fill_id,
+  output wire        data_fill_install,
+  output wire [1:0]  bcast_kind,
+  output wire [5:0]  bcast_slot,
+  output wire [15:0] bcast_select0,
+  output wire [15:0] bcast_select1,
+  output wire [27:0] bcast_state,
+
+  output wire        status_busy
+);
+
+  // added outputs, left open
+  wire pair_replay;
+  wire status_replay;
+  wire status_fill;
+
+  gifu_pass u_pass (
+    .clk               (clk),
+    .reset             (reset),
+    .scan_en           (scan_en),
+    .advance           (advance),
+    .take_new          (take_new),
+    .take_replay       (take_replay),
+    .take_message      (take_message),
+    .own_slot          (own_slot),
+    .own_lanes         (own_lanes),
+    .req_valid         (req_valid),
+    .req_mask          (req_mask),
+    .req_asid          (req_asid),
+    .req_state         (req_state),
+    .free_slot         (free_slot),
+    .read_asid         (read_asid),
+    .read_state        (read_state),
+    .read_mask         (read_mask),
+    .message_kind      (message_kind),
+    .message_id        (message_id),
+    .message_vpn       (message_vpn),
+    .message_asid      (message_asid),
+    .message_ppn       (message_ppn),
+    .message_size      (message_size),
+    .message_fault     (message_fault),
+    .message_install   (message_install),
+    .in_kind           (in_kind),
+    .in_fresh          (in_fresh),
+    .in_slot           (in_slot),
+    .in_lanes          (in_lanes),
+    .in_asid           (in_asid),
+    .in_state          (in_state),
+    .pair_kind         (pair_kind),
+    .pair_slot         (pair_slot),
+    .pair_asid         (pair_asid),
+    .pair_message      (pair_message),
+    .pair_message_vpn  (pair_message_vpn),
+    .pair_ppn          (pair_ppn),
+    .pair_size         (pair_size),
+    .pair_fault        (pair_fault),
+    .pair_install      (pair_install),
+    .pair_replay       (pair_replay),
+    .pick_select0      (pick_select0),
+    .pick_select1      (pick_select1),
+    .pick_bypass       (pick_bypass),
+    .cam_select0       (cam_select0),
+    .cam_select1       (cam_select1),
+    .cam_bypass        (cam_bypass),
+    .data_kind         (data_kind),
+    .data_bypass       (data_bypass),
+    .data_fill_id      (data_fill_id),
+    .data_fill_install (data_fill_install),
+    .bcast_kind        (bcast_kind),
+    .bcast_slot        (bcast_slot),
+    .bcast_select0     (bcast_select0),
+    .bcast_select1     (bcast_select1),
+    .bcast_state       (bcast_state),
+    .status_busy       (status_busy),
+    .status_replay     (status_replay),
+    .status_fill       (status_fill)
+  );
+
+endmodule
