@@ -1129,9 +1129,8 @@ set for ``ras`` and are not built in ``base``.
 The top-level parameter ``RAS`` selects the revision at elaboration: 0
 builds ``base`` and 1 builds ``ras``. Its default is the macro ``GIFU_RAS``
 (0 when undefined), which the ``ras`` design description defines, and
-synthesis sets the parameter. The ``ras`` logic sits in generate blocks, so that
-``base`` elaborates to exactly the logic of the RTL freeze. ID.REVISION
-reads the parameter.
+synthesis sets the parameter. The ``ras`` logic sits in generate blocks and
+is not elaborated in ``base``. ID.REVISION reads the parameter.
 
 12.2 Micro-TLB tag parity
 -------------------------
@@ -1162,9 +1161,14 @@ good matches. A fill never writes an entry that S4 finds bad in the same
 cycle. Its victim is the lowest usable entry that is not valid, else the
 lowest usable valid entry that is not used, else the lowest usable valid
 entry, where usable means neither disabled nor found bad in that cycle.
-When no entry is usable, a fill installs nothing. A fill that installs
-nothing (a fill error, or a stale or poisoned entry's fill) makes no search
-and finds no error.
+When no entry is usable, a fill installs nothing, and its PMT entry stays
+FILLED after the fill has passed S5. The lanes waiting on that walk, and any
+other miss on its page, then take the translation from the PMT entry as in
+section 5.1. While no fill is in S0 to S4, every FILLED entry is of this
+kind. These entries are freed in the first such cycle in which no woken
+slot, no re-entry and no replay pass up to BCAST is left. A fill that installs
+nothing for another reason (a fill error, or a stale or poisoned entry's
+fill) makes no search and finds no error.
 
 12.3 PMT parity
 ---------------
