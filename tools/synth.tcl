@@ -46,11 +46,12 @@ set_keep_hierarchy -all -across
 
 read_sdc -read_dir /opt/signoff $sdc
 
-# Synthesis aims 5% beyond the sign-off derate, to leave room for what
-# placement and the clock tree take from the longest paths.
-set_timing_derate -late -cell_delay 1.10
+# Synthesis times at the sign-off derate. Aimed 5% beyond it, the routed
+# layouts still kept 185 ps (base) and 144 ps (ras) of setup at SS, and the
+# extra cells cost power (run r26).
+set_timing_derate -late -cell_delay 1.05
 foreach macro {fakeregfile_64x64 fakeram7_64x21} {
-  set_timing_derate -late -cell_delay 1.15 [get_lib_cells */$macro]
+  set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$macro]
 }
 
 # Top-level instances and their modules, for the count by unit
