@@ -511,8 +511,10 @@ report_corner_slack tree
 
 # ---------------------------------------------------------------- repair
 # Setup at SS, hold at SS and FF. Every hold end keeps 10 ps in hand for the
-# difference between these estimates and extraction.
+# difference between these estimates and extraction. Setup slack beyond the
+# repair's aim is given back as smaller cells before hold is repaired.
 repair_timing -setup -setup_margin $setup_keep
+repair_timing -recover_power 100 -setup_margin $setup_keep
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 10 -setup_margin $setup_keep
 set_dont_use $delay_cells
