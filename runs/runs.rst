@@ -321,3 +321,14 @@ macros (4,226 um2) and taps (180 um2) counted in.
      - 70,691 and 76,112 (synthesis)
      - 13,194 and 13,856
      - r25_release_1_1.rst
+   * - r26 (base, ras)
+     - c2cb40d, b65c7ca
+     - five RTL mends with a testbench case each (every case failed before them), base units proved against release 1.1 where the mends leave them equal; layout with the 1.1 flow missed the base power goal (162.34 mW), three flow attempts, the third adopted (synthesis at the sign-off derate and power recovery after the tree): 162.14 and 162.86 mW, power check alone
+     - +86.8, +91.8 (flow)
+     - 0
+     - +10.0, +10.0 (FF, flow)
+     - 0
+     - not judged
+     - 70,239 and 75,025 (synthesis)
+     - 13,097 and 13,792
+     - r26_rtl_mends.rst
