@@ -10,18 +10,19 @@ placed 96 times on the chip, once per core, in a strip between the
 load-store unit (south) and the L1 data cache's tag stage (north), and it
 talks to the GPU MMU over a credit link on its west edge. It is delivered as
 a flat hard block in ASAP7 with 21 SRAM macros, in two revisions built from
-one source. The ``base`` revision is the design of the RTL freeze, and the
-``ras`` revision adds tag parity ("Gifu-TLB specification", section 12).
+one source. The ``base`` revision is the design of the RTL freeze with the
+mends of release 1.2, and the ``ras`` revision adds tag parity ("Gifu-TLB specification", section 12).
 Both have the same outline and pins, so either can take the block's place
 in the chip floorplan. Its behaviour at the ports is specified in "Gifu-TLB
 interface", and its design in "Gifu-TLB specification".
 
 These notes give what the chip must provide around the block and what it
-receives, for release 1.1 (commit d37561a). Its figures come from run r25,
-``make signoff`` run as one target from a clean checkout of that commit,
-unless a section names another run. Release 1.1 keeps release 1.0's
-outline, pins and supply pins; its clock tree, and so its clock arrival,
-timing models and power, differ from release 1.0's.
+receives, for release 1.2 (commit b65c7ca). Its figures come from run r27,
+``make signoff`` run as one target from a clean checkout of commit
+1b8a189, which builds the layouts of b65c7ca, unless a section names
+another run. Release 1.2 keeps the outline, pins and supply pins of
+releases 1.0 and 1.1; its clock arrival, timing models and power differ
+from theirs.
 
 1.1 Outline
 -----------
@@ -111,48 +112,48 @@ from the mean clock arrival at the block's registers, and the mode
 constraints name the register nearest that mean at all three corners as the
 reference of every port delay.
 
-The table below gives the arrivals of the ``base`` layout of release 1.1
+The table below gives the arrivals of the ``base`` layout of release 1.2
 in ps after the edge at the pin, with the least and the most arrival of each
 interface in parentheses. The port register rows are late arrivals under
-the constraints' 5% derate (``make port-registers`` in run r25). The other
-rows are the sign-off command's figures of r25, which are computed without
+the constraints' 5% derate (``make port-registers`` in run r27). The other
+rows are the sign-off command's figures of r27, which are computed without
 the derate.
 
 ==================================  ====================  ====================  ====================
 Arrival                             SS                    TT                    FF
 ==================================  ====================  ====================  ====================
-Request port registers (822)        396.2 (375.9, 410.0)  312.9 (300.6, 324.5)  268.7 (254.1, 279.2)
-Translation port registers (702)    393.4 (377.9, 414.1)  310.0 (298.7, 325.2)  265.7 (256.5, 277.6)
-MMU link port registers (133)       403.7 (402.5, 405.1)  318.5 (317.6, 319.4)  272.9 (272.2, 273.5)
-``core_clk``, mean of registers     377.8                 298.5                 256.1
-``core_clk``, port skew             21.6                  12.0                  13.1
-``apb_clk``, mean of registers      159.0                 129.4                 113.6
+Request port registers (822)        402.5 (377.2, 416.0)  317.0 (300.9, 327.9)  271.6 (258.6, 281.1)
+Translation port registers (702)    400.2 (385.8, 414.8)  315.2 (305.0, 327.8)  269.9 (256.1, 281.9)
+MMU link port registers (133)       412.7 (411.6, 414.1)  324.3 (323.5, 325.2)  276.8 (276.2, 277.5)
+``core_clk``, mean of registers     378.1                 297.9                 255.0
+``core_clk``, port skew             23.3                  15.5                  16.5
+``apb_clk``, mean of registers      122.8                 97.2                  83.3
 ==================================  ====================  ====================  ====================
 
-The insertion delay is about 122 ps shorter at FF than at SS. The chip's
+The insertion delay is about 123 ps shorter at FF than at SS. The chip's
 tree must match it at every corner, because hold at the ports is judged at
-FF and setup at SS. Clock pin slew at TT is at most 42.1 ps. Against
-release 1.0 (r17: means of 373.1, 296.7 and 256.3 ps, port skew 13.4, 11.9
-and 15.4 ps, slew 28.6 ps) the mean at SS is 4.7 ps later, and a chip
-tree balanced to release 1.0 should be balanced again to these figures.
+FF and setup at SS. Clock pin slew at TT is at most 51.4 ps. Against
+release 1.1 (r25: means of 377.8, 298.5 and 256.1 ps, port skew 21.6, 12.0
+and 13.1 ps, slew 42.1 ps) the mean of ``core_clk`` is within 1.1 ps, so a
+chip tree balanced to release 1.1 stays balanced. The ``apb_clk`` tree now
+takes the clock about 36 ps earlier at SS.
 
 The ``ras`` layout's arrivals are given below in the same form (``make
-port-registers`` and the sign-off command's figures, both of r25). Clock
-pin slew at TT is at most 44.6 ps. Unlike release 1.0, where the two
-revisions' means lay within 2.0 ps, ``ras`` takes the clock 18.0 ps later
-than ``base`` at SS, 13.8 ps at TT and 11.7 ps at FF. A chip tree balanced
-to one revision takes that difference out of the other revision's port
-budgets, so the tree should be balanced to the revision that the chip uses.
+port-registers`` and the sign-off command's figures, both of r27). Clock
+pin slew at TT is at most 46.2 ps. ``ras`` takes the clock 22.6 ps later
+than ``base`` at SS. A chip tree balanced to one revision takes that
+difference out of the other revision's port budgets, so the tree should be
+balanced to the revision that the chip uses.
 
 ==================================  ====================  ====================  ====================
 Arrival                             SS                    TT                    FF
 ==================================  ====================  ====================  ====================
-Request port registers (822)        419.7 (397.3, 441.8)  330.9 (311.3, 345.1)  283.7 (261.9, 293.8)
-Translation port registers (702)    416.4 (399.2, 441.3)  327.7 (313.1, 346.5)  280.6 (264.5, 296.2)
-MMU link port registers (133)       420.7 (419.9, 421.6)  331.9 (331.1, 332.6)  283.9 (283.1, 284.7)
-``core_clk``, mean of registers     395.8                 312.3                 267.8
-``core_clk``, port skew             22.3                  17.0                  18.1
-``apb_clk``, mean of registers      163.2                 131.9                 115.0
+Request port registers (822)        426.2 (401.6, 445.2)  334.9 (317.8, 347.9)  286.3 (273.5, 295.4)
+Translation port registers (702)    423.0 (411.8, 438.6)  332.5 (325.3, 344.7)  284.4 (275.8, 294.8)
+MMU link port registers (133)       421.2 (420.2, 421.9)  331.5 (330.1, 332.1)  283.3 (281.4, 284.1)
+``core_clk``, mean of registers     400.7                 315.3                 269.5
+``core_clk``, port skew             30.8                  17.6                  14.4
+``apb_clk``, mean of registers      150.2                 120.2                 104.3
 ==================================  ====================  ====================  ====================
 
 3 MMU link
@@ -245,18 +246,18 @@ and 18 um, and stayed within its share ("Gifu-TLB specification", section
 The limit of 3% of 0.7 V (21 mV) per rail covers the whole path from the
 bumps to the cells, so the block's drop and the chip grid's drop add. The
 specification gives each level 1.5% ("Gifu-TLB specification", section
-10.3). In release 1.1 (run r25) the block took 1.27% (8.9 mV) from its 320
+10.3). In release 1.2 (run r27) the block took 1.27% (8.9 mV) from its 320
 feed points, at TT with the workload's activity, and the ``ras`` revision
-took the same 1.27% (8.9 mV). This leaves the chip's grid 1.73% (12.1 mV) from the bumps
-to the feed points of a copy of either revision, as in release 1.0.
+took 1.27% (8.9 mV). This leaves the chip's grid 1.73% (12.1 mV) from the bumps to
+the feed points of a copy of either revision, as in the earlier releases.
 
-The analysed power of release 1.1 is 162.05 mW at TT for ``base`` and
-162.74 mW for ``ras`` (release 1.0: 165.07 and 166.08 mW), so each copy
-draws about 231.5 mA (``ras`` 232.5 mA) on each rail at 0.7 V. Of that,
+The analysed power of release 1.2 is 162.14 mW at TT for ``base`` and
+162.86 mW for ``ras`` (release 1.1: 162.05 and 162.74 mW), so each copy
+draws about 231.6 mA (``ras`` 232.7 mA) on each rail at 0.7 V. Of that,
 127.5 mW is the SRAM macros' power from their typical-only views, so the
-power and the drop are estimates. The chip holds 96 copies: about 15.56 W
-for ``base`` copies and 15.62 W for ``ras`` copies, against 15.85 and
-15.94 W with release 1.0.
+power and the drop are estimates. The chip holds 96 copies: about 15.57 W
+for ``base`` copies and 15.63 W for ``ras`` copies, against 15.56 and
+15.62 W with release 1.1.
 
 6 Scan
 ======
@@ -387,7 +388,7 @@ File                                Contents
 ==================================  ==================================================
 
 ``make views`` also compares every pin of the abstract with the routed DEF.
-On the layouts of both revisions in run r25 all 1,781 pins with
+On the layouts of both revisions in run r27 all 1,781 pins with
 their 1,939 shapes match.
 
 9.2 Abstract and layout
@@ -418,42 +419,43 @@ end inside the block, so the models hold no arc between a port and the other
 clock. Timing through the SRAM macros rests on their typical-only views and
 is an estimate.
 
-The SS model of release 1.1 was timed against flat timing of the routed
-``base`` layout of commit d37561a (``make model-ports`` on the build of run
-r25) on one input and one output of each interface. An input's figure is
-the setup that it needs before the capturing edge at the clock pin, and an
-output's figure is its latest arrival after the launching edge at the clock
-pin. The results are given below.
+The SS model of release 1.2 was timed against flat timing of the routed
+``base`` layout (``make model-ports`` on a build of commit b65c7ca whose
+DEFs equal those of run r27) on one input and one output of each
+interface. An input's figure is the setup that it needs before the
+capturing edge at the clock pin, and an output's figure is its latest
+arrival after the launching edge at the clock pin. The results are given
+below.
 
 ===========  ==================  ===============  ==========  =========  ===============
 Interface    Port                Check            Model (ps)  Flat (ps)  Difference (ps)
 ===========  ==================  ===============  ==========  =========  ===============
-request      ``req_valid``       setup            69.0        69.0       0.0
-request      ``req_ready``       clock to output  553.7       553.2      0.5
-translation  ``xl_ready``        setup            65.4        65.4       0.0
-translation  ``xl_valid``        clock to output  547.3       546.9      0.4
-MMU link     ``mmu_resp_valid``  setup            -52.2       -52.2      0.0
-MMU link     ``mmu_walk_valid``  clock to output  514.3       514.0      0.3
-APB          ``apb_psel``        setup            431.3       431.9      -0.6
-APB          ``apb_prdata[0]``   clock to output  697.2       696.5      0.7
+request      ``req_valid``       setup            78.8        78.8       0.0
+request      ``req_ready``       clock to output  639.7       639.2      0.5
+translation  ``xl_ready``        setup            93.1        93.1       0.0
+translation  ``xl_valid``        clock to output  579.3       579.0      0.3
+MMU link     ``mmu_resp_valid``  setup            -122.2      -122.1     -0.1
+MMU link     ``mmu_walk_valid``  clock to output  567.9       567.6      0.3
+APB          ``apb_psel``        setup            365.5       365.5      0.0
+APB          ``apb_prdata[0]``   clock to output  717.7       717.1      0.6
 ===========  ==================  ===============  ==========  =========  ===============
 
-The model agrees with flat timing within 0.7 ps. The setup of
+The model agrees with flat timing within 0.6 ps. The setup of
 ``mmu_resp_valid`` is negative because its register takes the clock about
-400 ps after the pin. The same comparison on the ``ras`` layout of commit
-d37561a is given below. It agrees within 1.1 ps.
+410 ps after the pin. The same comparison on the ``ras`` layout is given
+below. It agrees within 2.0 ps.
 
 =============  ====================  ===============  ==========  =========  ==========
 Interface      Port                  Check            Model (ps)  Flat (ps)  Difference
 =============  ====================  ===============  ==========  =========  ==========
-request        ``req_valid``         setup            51.1        51.0       0.1
-request        ``req_ready``         clock to output  639.0       638.6      0.4
-translation    ``xl_ready``          setup            82.2        82.2       0.0
-translation    ``xl_valid``          clock to output  620.3       619.9      0.4
-MMU link       ``mmu_resp_valid``    setup            -130.5      -130.4     -0.1
-MMU link       ``mmu_walk_valid``    clock to output  577.2       576.9      0.3
-APB            ``apb_psel``          setup            415.7       415.7      0.0
-APB            ``apb_prdata[0]``     clock to output  791.2       790.1      1.1
+request        ``req_valid``         setup            68.7        68.7       0.0
+request        ``req_ready``         clock to output  628.1       627.6      0.5
+translation    ``xl_ready``          setup            91.4        91.4       0.0
+translation    ``xl_valid``          clock to output  653.5       652.9      0.6
+MMU link       ``mmu_resp_valid``    setup            -133.7      -133.7     0.0
+MMU link       ``mmu_walk_valid``    clock to output  578.1       577.8      0.3
+APB            ``apb_psel``          setup            436.3       438.3      -2.0
+APB            ``apb_prdata[0]``     clock to output  772.0       770.8      1.2
 =============  ====================  ===============  ==========  =========  ==========
 
 9.4 Parasitics and constraints
@@ -478,7 +480,8 @@ and clock pins of the timing models. It prints each difference and fails on
 any. It has been seen to fail on an abstract with one pin moved and on one
 with a pin missing (``make abstracts-cases``). When it passes, the chip may
 swap one revision for the other in the floorplan. On the views of release
-1.1 (run r25) it reports a match: 1,781 pins, size 434.484 x 90.450 um, and
-the same Liberty pins at SS, TT and FF. Each 1.1 revision's views also match
-those of the same revision of release 1.0, rebuilt from commit 699e404
-(run r24), so a 1.1 copy drops into a 1.0 slot.
+1.2 (run r27) it reports a match: 1,781 pins, size 434.484 x 90.450 um, and
+the same Liberty pins at SS, TT and FF. Each 1.2 revision's views also match
+those of the same revision of release 1.1, rebuilt byte-identical from
+commit a8dd0db (run r27), and 1.1's matched those of release 1.0 (run r24),
+so a 1.2 copy drops into a 1.0 or 1.1 slot.

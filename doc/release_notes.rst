@@ -2,7 +2,8 @@
 Gifu-TLB release notes
 ======================
 
-Release 1.0 is described in sections 1 to 4, release 1.1 in section 5.
+Release 1.0 is described in sections 1 to 4, release 1.1 in section 5 and
+release 1.2 in section 6.
 
 1 Release 1.0
 =============
@@ -199,3 +200,116 @@ its own goal. In addition:
   clock 18.0 ps later than ``base`` at SS, 13.8 ps at TT and 11.7 ps at FF
   (within 2 ps in release 1.0), so a tree balanced to one revision takes
   that difference out of the other's port budgets.
+
+6 Release 1.2
+=============
+
+6.1 What changed
+----------------
+
+Release 1.2 mends five faults of the RTL in the outline, pins and locked
+limits of the earlier releases, so that either 1.2 revision takes a 1.0 or
+1.1 slot. Its design and flow are commit b65c7ca; the commits after it add
+the pending list, records and documents. The mends, each seen at the ports
+and covered by a testbench case that failed before it (run r26):
+
+* A page demap of size 3 removes every entry of its 2 MB region, as a
+  2 MB demap, where it removed only its own 64 KB block.
+* REQUESTS counts a request accepted while a translation is held, in the
+  cycle after its transfer.
+* No request is accepted once a write of CTRL.ENABLE = 0 has completed,
+  also when the write met a held pipeline.
+* A replay resolved in bypass no longer counts in REPLAYS.
+* In ``ras``, a fill that finds no usable micro-TLB entry still resolves
+  its waiting lanes from its PMT entry ("Gifu-TLB specification", section
+  12.2), where the page was walked again and again.
+
+The ``base`` revision is therefore no longer the RTL of the freeze. Each
+changed ``base`` unit is proved equal to that of release 1.1 wherever the
+mends leave it so (``make equivalence-previous``), and the other RTL files
+are unchanged. Two changes of the flow came with the release, against a
+power goal that the mended RTL missed with the flow of 1.1 (r26):
+synthesis times at the sign-off derate instead of 5% beyond it, and setup
+slack above the repair's aim of 70 ps is given back as smaller cells after
+the clock tree's setup repair.
+
+6.2 Sign-off
+------------
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` ran as one target from a
+clean checkout of commit 1b8a189 (run r27). Both layouts were rebuilt
+byte-identical to those of r26 (``base`` DEF 85c885999c9b9318..., ``ras``
+DEF 1d00200607aeffd6...), the own checks and the abstracts check passed,
+and the command ended as below.
+
+==========  ====================  =============================================
+Revision    Verdict               Open
+==========  ====================  =============================================
+``base``    SIGNOFF OPEN          goals synth_cells, cell_area_um2 and
+                                  power_mw; every other check passed (28
+                                  passed)
+``ras``     SIGNOFF OPEN          goals synth_cells and cell_area_um2; every
+                                  other check passed (29 passed)
+==========  ====================  =============================================
+
+SIGNOFF OPEN is not signed off. The open goals are on the pending list with
+their causes, and ``signoff run --release``, whose bars allow nothing open,
+was not run: it cannot pass while they are missed. The abstracts check
+compared each 1.2 revision's views with those of release 1.1, rebuilt
+byte-identical from commit a8dd0db, and found them equal in outline, 1,781
+pins with the M7 supply pins, and Liberty pin lists.
+
+6.3 Figures against release 1.1
+-------------------------------
+
+The figures of release 1.2 are given below against those of release 1.1.
+
+==============================================  ==============  ==============  ==============  ==============
+Figure                                          ``base`` 1.1    ``base`` 1.2    ``ras`` 1.1     ``ras`` 1.2
+                                                (r25)           (r27)           (r25)           (r27)
+==============================================  ==============  ==============  ==============  ==============
+Synthesized cells (goal 60,000; 65,250)         70,691          70,239          76,112          75,025
+Standard-cell area, um2 (goal 12,809; 13,424)   13,193.6        13,097          13,856.0        13,792
+Power at TT, workload, mW (goal 162.1; 163.1)   162.05          162.14          162.74          162.86
+Setup at SS, func, ps (goal +60)                +121.7          +93.1           +142.5          +97.3
+Hold, worst corner, ps                          +9.7            +10.0           +9.8            +9.6
+Clock latency, mean at SS, ps                   377.8           378.1           395.8           400.7
+Port skew, ps (at most 53.3)                    21.6            23.3            22.3            30.8
+Clock pin slew at TT, ps (limit 60)             42.1            51.4            44.6            46.2
+Static drop per rail                            1.27%           1.27%           1.27%           1.27%
+==============================================  ==============  ==============  ==============  ==============
+
+6.4 Known weak points
+---------------------
+
+The points of sections 4 and 5.4 stand, with the figures above. In
+addition:
+
+* The ``base`` power goal is missed by 0.04 mW (162.14 against 162.1 mW).
+  The mended RTL synthesized with 2,387 more cells under the flow of 1.1
+  (162.34 mW), and none of three changes of the flow reached the goal
+  (r26). The ``ras`` power goal is met by 0.24 mW.
+* The micro-TLB's size-3 demap is not machine-proved against release 1.1:
+  the key register keeps the size code, which reaches an idle data macro's
+  write pins, and the equivalence checker compares macro pins in every
+  cycle. That mend was read in the RTL. No condition makes the top equal
+  to release 1.1's, since the ENABLE mend acts at ``req_ready`` and
+  REQUESTS and REPLAYS count at other points.
+* The testbench case of a replay in bypass does not check the PA of that
+  replay directly: the BYPASS write overlaps the request, so the scoreboard
+  takes either PA, and the bypass pass is seen from LOOKUPS and REPLAYS.
+* The case with every micro-TLB entry disabled bounds the wait for a
+  translation at 200 cycles and the walks of a page at two. Those bounds
+  are the testbench's; the interface states no figure for them.
+* With every micro-TLB entry disabled, a PMT entry that holds a fill's
+  translation is freed only once no woken lanes are left to replay and no
+  fill is in S0 to S4, so under constant replays new pages can wait for a
+  free entry. The testbench runs three requests in that state; longer
+  traffic in it was not run.
+* Mutant 12 of ``ras`` in r27 survives the testbench: it holds the woken
+  slots, the re-entries and the replay owner of S0 out of the condition
+  that keeps a FILLED entry of a dropped fill, so that such an entry can
+  be freed before its woken lanes replay. The case with every micro-TLB
+  entry disabled allows two walks a page and does not catch it; no better
+  test was written in this release, and the mutant bar (26 of 30) is met
+  with 29 of 30.

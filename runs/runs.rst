@@ -332,3 +332,14 @@ macros (4,226 um2) and taps (180 um2) counted in.
      - 70,239 and 75,025 (synthesis)
      - 13,097 and 13,792
      - r26_rtl_mends.rst
+   * - r27 (base, ras)
+     - 1b8a189 (layouts of b65c7ca)
+     - release 1.2: ``make signoff`` with ``--record`` from a clean checkout, layouts as r26; SIGNOFF OPEN in both (28 and 29 passed), open the goals of cells and area and the base power goal; power 162.14 and 162.86 mW
+     - +93.1, +97.3
+     - 0
+     - +10.0, +9.6 (FF)
+     - 0
+     - 0 (88 windows)
+     - 70,239 and 75,025 (synthesis)
+     - 13,097 and 13,792
+     - r27_release_1_2.rst
