@@ -64,7 +64,7 @@ module gifu_pmt
   output logic                        entry_free_any,
   output logic                        entry_all_free,
 
-  // passes that can still take a FILLED entry's data
+  // lanes and passes that can still take a FILLED entry's data
   input  logic                        replay_open,
   input  logic                        fill_open,
 
@@ -599,9 +599,11 @@ module gifu_pmt
                           & poisoned_now[message_id];
 
     // A fill that found no usable micro-TLB entry leaves its entry FILLED,
-    // so that its woken lanes take the translation from here. With no fill
-    // before DATA, every FILLED entry is such a one, and it is freed once no
-    // woken lanes are left to replay.
+    // so that the lanes that waited on its walk take the translation from
+    // here. With no fill before DATA, every FILLED entry is such a one. Those
+    // lanes either wait on another pending entry or replay, so the entries
+    // are freed together once no slot waits on a pending entry and no woken
+    // lanes are left to replay.
     assign release_filled = ~replay_open & ~fill_open;
 
     // A poisoned entry at the queue head leaves without a walk or a credit,

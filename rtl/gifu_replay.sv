@@ -59,7 +59,8 @@ module gifu_replay
   input  logic [PMT_ENTRIES-1:0]      wait_clear,
 
   output logic                        status_slot_any,
-  output logic                        status_wake
+  output logic                        status_wake,
+  output logic                        status_wait
 );
 
   // ==========================================================================
@@ -155,6 +156,28 @@ module gifu_replay
   end
 
   assign status_slot_any = |slot_valid;
+
+  // A valid slot waited on a pending entry in the cycle before. The flag is
+  // a cycle late, so that it adds no gate to the PMT's state update. A wait
+  // bit is set only while its entry is pending, so a slot that waits on an
+  // entry's walk waits from the cycle its fill is dispatched at the latest,
+  // and the flag covers it from the cycle after; the fill in S0 covers that
+  // cycle itself.
+  logic [SLOTS-1:0] slot_waiting;
+
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      slot_waiting[slot] = slot_valid[slot] & (|slot_wait[slot]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      status_wait <= 1'b0;
+    end else begin
+      status_wait <= |slot_waiting;
+    end
+  end
 
   // ==========================================================================
   // Slot for the next new request

@@ -546,6 +546,7 @@ module gifu_tlb
   // ==========================================================================
   logic slot_any;
   logic slot_wake;
+  logic slot_wait;
   logic pick_reentry;
   logic bcast_lookup;
 
@@ -592,11 +593,14 @@ module gifu_tlb
     .entry_free_any  (entry_free_any),
     .wait_clear      (wait_clear),
     .status_slot_any (slot_any),
-    .status_wake     (slot_wake)
+    .status_wake     (slot_wake),
+    .status_wait     (slot_wait)
   );
 
-  // Woken lanes not yet past BCAST of their replay
-  assign replay_open = slot_wake | reentry_valid | take_replay | pass_replay;
+  // Lanes that may still take a FILLED entry's data: lanes of slots that
+  // wait on a pending entry, woken lanes, and re-entries, until their
+  // replay has passed BCAST
+  assign replay_open = slot_wait | slot_wake | reentry_valid | take_replay | pass_replay;
 
   // ==========================================================================
   // Output register and skid, centre part
