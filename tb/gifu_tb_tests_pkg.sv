@@ -3410,16 +3410,8 @@ package gifu_tb_tests_pkg;
       bit         translated = 1'b1;
 
       ras_restart(step);
-      mmu.latency_min = 0;
-      mmu.latency_max = 0;
-      for (int round = 0; round < tlb_entries && translated; round++) begin
-        inject(INJECT_TLB_TAG);
-        miss_translated(asid, fresh_page(), 2, $sformatf("%s, round %0d", step, round),
-                        translated);
-      end
+      disable_every_tlb_entry(step, translated);
       if (translated) begin
-        counts_expect({step, ", rounds"}, '{CNT_PARITY_ERRORS: tlb_entries, CNT_FILL_ERRORS: 0,
-                                           default: -1});
         page = fresh_page();
         miss_translated(asid, page, 2, {step, ", new page"}, translated);
       end
@@ -3439,6 +3431,120 @@ package gifu_tb_tests_pkg;
       quiesce(step);
       wait_idle(step);
       status_expect(step, 1'b1);
+    endtask
+
+    // One round a micro-TLB entry, as above, with the MMU answering at once;
+    // PARITY_ERRORS then reads TLB_ENTRIES and no fill was refused.
+    task disable_every_tlb_entry(string step, output bit translated);
+      logic [7:0] asid = asids[ras_space];
+
+      translated = 1'b1;
+      mmu.latency_min = 0;
+      mmu.latency_max = 0;
+      for (int round = 0; round < tlb_entries && translated; round++) begin
+        inject(INJECT_TLB_TAG);
+        miss_translated(asid, fresh_page(), 2, $sformatf("%s, round %0d", step, round),
+                        translated);
+      end
+      if (translated)
+        counts_expect({step, ", rounds"}, '{CNT_PARITY_ERRORS: tlb_entries, CNT_FILL_ERRORS: 0,
+                                           default: -1});
+    endtask
+
+    // ------------------------------------------------------------ all disabled, many pages
+    // With every micro-TLB entry disabled, the lanes of a request on several
+    // new pages wait on several walks at once. A fill that arrives while its
+    // slot still waits on other walks installs nothing, and its lanes must
+    // still take its translation when the slot replays after the last fill:
+    // each page is walked once (interface 5.3, specification 12.2). The
+    // scoreboard checks every lane's translation against the page table.
+    task ras_all_disabled_pages();
+      string      step = "every micro-TLB entry disabled, requests on several pages";
+      logic [7:0] asid = asids[ras_space];
+      vpn_t       pages[$];
+      vpn_t       first[$];
+      vpn_t       second[$];
+      bit         translated;
+      longint     start;
+
+      ras_restart(step);
+      disable_every_tlb_entry(step, translated);
+      if (!translated) begin
+        core_reset(6);
+        wait_ready(step);
+        return;
+      end
+
+      // One request on 8 pages. The MMU holds each walk and answers one held
+      // walk, picked at random, every 30 cycles.
+      mmu.clear_statistics();
+      counters_clear();
+      for (int i = 0; i < 8; i++)
+        pages.push_back(fresh_page());
+      mmu.hold_walks = 1'b1;
+      send(ordered_request(asid, pages));
+      start = now_cycle;
+      while ((!ports.idle() || board.outstanding() != 0) && now_cycle - start < 20000) begin
+        cycles(30);
+        void'(release_random_held());
+      end
+      mmu.release_walks(1'b1);
+      quiesce(step);
+      pages_walked_once({step, ", 8 pages answered 30 cycles apart"}, asid, pages);
+      counts_expect({step, ", 8 pages"}, '{CNT_WALKS: 8, CNT_FILLS: 8, CNT_FILL_ERRORS: 0,
+                                          default: -1});
+
+      // One request with each of its 16 lanes on a page of its own, the MMU
+      // answering each walk after 20 to 60 cycles
+      mmu.clear_statistics();
+      mmu.latency_min = 20;
+      mmu.latency_max = 60;
+      pages.delete();
+      for (int i = 0; i < LANES; i++)
+        pages.push_back(fresh_page());
+      send(ordered_request(asid, pages));
+      quiesce(step);
+      pages_walked_once({step, ", 16 pages"}, asid, pages);
+
+      // Two requests side by side, on 5 and 6 pages of their own, so that
+      // the fills of one come while the other's slot waits
+      mmu.clear_statistics();
+      for (int i = 0; i < 5; i++)
+        first.push_back(fresh_page());
+      for (int i = 0; i < 6; i++)
+        second.push_back(fresh_page());
+      send(ordered_request(asid, first));
+      send(ordered_request(asid, second));
+      quiesce(step);
+      pages_walked_once({step, ", two requests of 5 and 6 pages"}, asid, first);
+      pages_walked_once({step, ", two requests of 5 and 6 pages"}, asid, second);
+
+      mmu.latency_min = 8;
+      mmu.latency_max = 20;
+      wait_idle(step);
+      status_expect(step, 1'b1);
+    endtask
+
+    // answer one held walk, picked at random, now
+    function bit release_random_held();
+      int held[$];
+      int pick;
+      foreach (mmu.walks[i])
+        if (mmu.walks[i].held)
+          held.push_back(i);
+      if (held.size() == 0)
+        return 1'b0;
+      pick = held[$urandom_range(held.size() - 1)];
+      mmu.walks[pick].held = 1'b0;
+      mmu.walks[pick].due  = now_cycle;
+      return 1'b1;
+    endfunction
+
+    task pages_walked_once(string step, logic [7:0] asid, vpn_t pages[$]);
+      foreach (pages[i])
+        if (mmu.walks_of(asid, pages[i]) != 1)
+          fail($sformatf("%s: page %09h walked %0d times, expected once", step, pages[i],
+                         mmu.walks_of(asid, pages[i])));
     endtask
 
     // one request on a page that misses, translated within 200 cycles
@@ -3705,6 +3811,7 @@ package gifu_tb_tests_pkg;
       ras_every_entry(0, 1'b1);
       ras_every_entry(1, 1'b1);
       ras_all_entries_disabled();
+      ras_all_disabled_pages();
       ras_lowest_entries();
       ras_traffic(12000, pool);
       ras_resets(pool);
