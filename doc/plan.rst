@@ -1165,10 +1165,18 @@ When no entry is usable, a fill installs nothing, and its PMT entry stays
 FILLED after the fill has passed S5. The lanes waiting on that walk, and any
 other miss on its page, then take the translation from the PMT entry as in
 section 5.1. While no fill is in S0 to S4, every FILLED entry is of this
-kind. These entries are freed in the first such cycle in which no woken
-slot, no re-entry and no replay pass up to BCAST is left. A fill that installs
-nothing for another reason (a fill error, or a stale or poisoned entry's
-fill) makes no search and finds no error.
+kind. These entries are freed together in the first such cycle in which no
+valid slot waited on a WAIT or SENT entry in the cycle before, and no woken
+slot, no re-entry and no replay pass up to BCAST is left. A slot whose lanes
+waited on the walk therefore either still waits on another walk, and the
+entry is held, or is woken and replays while the entry is FILLED, so each
+page of a request is walked once. The wait flag is a cycle late: a wait bit
+is set only while its entry is WAIT or SENT, so such a slot waits from the
+fill's dispatch at the latest, and in that cycle the fill is in S0. While
+other walks are outstanding such an entry stays FILLED and holds one of the
+16 PMT entries. A fill that installs nothing for another reason (a fill
+error, or a stale or poisoned entry's fill) makes no search and finds no
+error.
 
 12.3 PMT parity
 ---------------
