@@ -343,3 +343,25 @@ macros (4,226 um2) and taps (180 um2) counted in.
      - 70,239 and 75,025 (synthesis)
      - 13,097 and 13,792
      - r27_release_1_2.rst
+   * - r28 (ras)
+     - d6c398c, 01a05f9, 3a1270b
+     - ras mend: a dropped fill's PMT entry held while any slot waits on a walk (release 1.2 walked a request's pages up to k(k+1)/2 times); testbench case failing before it; base netlist byte-identical and proved equal to release 1.2's RTL; ras layout by the flow, one port register 10.46 um from its pin moved back by the final stage (2.08 um)
+     - +93.7 (flow)
+     - 0
+     - +10.1 (FF, flow)
+     - 0
+     - not judged
+     - 75,260 (synthesis)
+     - not recorded
+     - r28_waiting_slots.rst
+   * - r29 (base, ras)
+     - 01a05f9 (base), d46865f (ras)
+     - release 1.3: whole sign-off command with ``--record`` on both, base layout as r27; SIGNOFF OPEN in both (28 and 29 passed), open the goals of cells and area and the base power goal; power 162.14 and 162.93 mW
+     - +93.1, +103.4
+     - 0
+     - +10.0, +10.0 (FF)
+     - 0
+     - 0 (88 windows)
+     - 70,239 and 75,260 (synthesis)
+     - 13,097 and 13,819
+     - r29_release_1_3.rst
