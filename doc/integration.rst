@@ -17,12 +17,15 @@ in the chip floorplan. Its behaviour at the ports is specified in "Gifu-TLB
 interface", and its design in "Gifu-TLB specification".
 
 These notes give what the chip must provide around the block and what it
-receives, for release 1.2 (commit b65c7ca). Its figures come from run r27,
-``make signoff`` run as one target from a clean checkout of commit
-1b8a189, which builds the layouts of b65c7ca, unless a section names
-another run. Release 1.2 keeps the outline, pins and supply pins of
-releases 1.0 and 1.1; its clock arrival, timing models and power differ
-from theirs.
+receives, for release 1.3 (RTL commit 01a05f9, flow d46865f). The
+``base`` layout of release 1.3 is byte-identical to that of release 1.2,
+and its figures come from run r27 (``make signoff`` from a clean checkout
+of commit 1b8a189), which run r29 repeated with the same results. The
+``ras`` figures come from run r29, the sign-off command on a clean checkout
+of commit d46865f, unless a section names another run. Release 1.3 keeps
+the outline, pins and supply pins of releases 1.0 to 1.2; the ``ras``
+revision's clock arrival, timing models and power differ from release
+1.2's.
 
 1.1 Outline
 -----------
@@ -112,7 +115,7 @@ from the mean clock arrival at the block's registers, and the mode
 constraints name the register nearest that mean at all three corners as the
 reference of every port delay.
 
-The table below gives the arrivals of the ``base`` layout of release 1.2
+The table below gives the arrivals of the ``base`` layout of releases 1.2 and 1.3
 in ps after the edge at the pin, with the least and the most arrival of each
 interface in parentheses. The port register rows are late arrivals under
 the constraints' 5% derate (``make port-registers`` in run r27). The other
@@ -139,21 +142,22 @@ chip tree balanced to release 1.1 stays balanced. The ``apb_clk`` tree now
 takes the clock about 36 ps earlier at SS.
 
 The ``ras`` layout's arrivals are given below in the same form (``make
-port-registers`` and the sign-off command's figures, both of r27). Clock
-pin slew at TT is at most 46.2 ps. ``ras`` takes the clock 22.6 ps later
-than ``base`` at SS. A chip tree balanced to one revision takes that
+port-registers`` and the sign-off command's figures, both of r29). Clock
+pin slew at TT is at most 46.8 ps. ``ras`` takes the clock 7.1 ps later
+than ``base`` at SS (22.6 ps in release 1.2), and about 15 ps earlier than
+the ``ras`` layout of release 1.2. A chip tree balanced to one revision takes that
 difference out of the other revision's port budgets, so the tree should be
 balanced to the revision that the chip uses.
 
 ==================================  ====================  ====================  ====================
 Arrival                             SS                    TT                    FF
 ==================================  ====================  ====================  ====================
-Request port registers (822)        426.2 (401.6, 445.2)  334.9 (317.8, 347.9)  286.3 (273.5, 295.4)
-Translation port registers (702)    423.0 (411.8, 438.6)  332.5 (325.3, 344.7)  284.4 (275.8, 294.8)
-MMU link port registers (133)       421.2 (420.2, 421.9)  331.5 (330.1, 332.1)  283.3 (281.4, 284.1)
-``core_clk``, mean of registers     400.7                 315.3                 269.5
-``core_clk``, port skew             30.8                  17.6                  14.4
-``apb_clk``, mean of registers      150.2                 120.2                 104.3
+Request port registers (822)        409.8 (387.5, 423.8)  322.7 (308.6, 333.2)  276.4 (259.9, 284.8)
+Translation port registers (702)    406.1 (392.6, 426.2)  319.8 (307.7, 334.8)  274.0 (258.4, 286.4)
+MMU link port registers (133)       416.4 (415.8, 417.0)  327.9 (327.3, 328.4)  280.1 (279.5, 280.7)
+``core_clk``, mean of registers     385.2                 303.3                 259.6
+``core_clk``, port skew             17.6                  17.4                  19.1
+``apb_clk``, mean of registers      166.5                 135.7                 119.0
 ==================================  ====================  ====================  ====================
 
 3 MMU link
@@ -246,18 +250,18 @@ and 18 um, and stayed within its share ("Gifu-TLB specification", section
 The limit of 3% of 0.7 V (21 mV) per rail covers the whole path from the
 bumps to the cells, so the block's drop and the chip grid's drop add. The
 specification gives each level 1.5% ("Gifu-TLB specification", section
-10.3). In release 1.2 (run r27) the block took 1.27% (8.9 mV) from its 320
-feed points, at TT with the workload's activity, and the ``ras`` revision
-took 1.27% (8.9 mV). This leaves the chip's grid 1.73% (12.1 mV) from the bumps to
+10.3). In release 1.3 the block took 1.27% (8.9 mV) from its 320
+feed points, at TT with the workload's activity (``base``, r27 and r29),
+and the ``ras`` revision took 1.27% (8.9 mV, r29). This leaves the chip's grid 1.73% (12.1 mV) from the bumps to
 the feed points of a copy of either revision, as in the earlier releases.
 
-The analysed power of release 1.2 is 162.14 mW at TT for ``base`` and
-162.86 mW for ``ras`` (release 1.1: 162.05 and 162.74 mW), so each copy
-draws about 231.6 mA (``ras`` 232.7 mA) on each rail at 0.7 V. Of that,
+The analysed power of release 1.3 is 162.14 mW at TT for ``base`` and
+162.93 mW for ``ras`` (release 1.2: 162.14 and 162.86 mW), so each copy
+draws about 231.6 mA (``ras`` 232.8 mA) on each rail at 0.7 V. Of that,
 127.5 mW is the SRAM macros' power from their typical-only views, so the
 power and the drop are estimates. The chip holds 96 copies: about 15.57 W
-for ``base`` copies and 15.63 W for ``ras`` copies, against 15.56 and
-15.62 W with release 1.1.
+for ``base`` copies and 15.64 W for ``ras`` copies, against 15.57 and
+15.63 W with release 1.2.
 
 6 Scan
 ======
@@ -388,7 +392,7 @@ File                                Contents
 ==================================  ==================================================
 
 ``make views`` also compares every pin of the abstract with the routed DEF.
-On the layouts of both revisions in run r27 all 1,781 pins with
+On the layouts of both revisions in run r29 all 1,781 pins with
 their 1,939 shapes match.
 
 9.2 Abstract and layout
@@ -419,8 +423,8 @@ end inside the block, so the models hold no arc between a port and the other
 clock. Timing through the SRAM macros rests on their typical-only views and
 is an estimate.
 
-The SS model of release 1.2 was timed against flat timing of the routed
-``base`` layout (``make model-ports`` on a build of commit b65c7ca whose
+The SS model of the ``base`` layout of releases 1.2 and 1.3 was timed
+against flat timing of the routed layout (``make model-ports`` on a build of commit b65c7ca whose
 DEFs equal those of run r27) on one input and one output of each
 interface. An input's figure is the setup that it needs before the
 capturing edge at the clock pin, and an output's figure is its latest
@@ -442,20 +446,21 @@ APB          ``apb_prdata[0]``   clock to output  717.7       717.1      0.6
 
 The model agrees with flat timing within 0.6 ps. The setup of
 ``mmu_resp_valid`` is negative because its register takes the clock about
-410 ps after the pin. The same comparison on the ``ras`` layout is given
-below. It agrees within 2.0 ps.
+410 ps after the pin. The same comparison on the ``ras`` layout of release
+1.3 (``make model-ports`` on the clean build of commit d46865f, run r29) is
+given below. It agrees within 0.9 ps.
 
 =============  ====================  ===============  ==========  =========  ==========
 Interface      Port                  Check            Model (ps)  Flat (ps)  Difference
 =============  ====================  ===============  ==========  =========  ==========
-request        ``req_valid``         setup            68.7        68.7       0.0
-request        ``req_ready``         clock to output  628.1       627.6      0.5
-translation    ``xl_ready``          setup            91.4        91.4       0.0
-translation    ``xl_valid``          clock to output  653.5       652.9      0.6
-MMU link       ``mmu_resp_valid``    setup            -133.7      -133.7     0.0
-MMU link       ``mmu_walk_valid``    clock to output  578.1       577.8      0.3
-APB            ``apb_psel``          setup            436.3       438.3      -2.0
-APB            ``apb_prdata[0]``     clock to output  772.0       770.8      1.2
+request        ``req_valid``         setup            52.2        52.2       0.0
+request        ``req_ready``         clock to output  617.7       617.2      0.5
+translation    ``xl_ready``          setup            61.9        61.9       0.0
+translation    ``xl_valid``          clock to output  565.3       564.9      0.4
+MMU link       ``mmu_resp_valid``    setup            -128.4      -128.4     0.0
+MMU link       ``mmu_walk_valid``    clock to output  566.0       565.5      0.5
+APB            ``apb_psel``          setup            474.6       475.4      -0.8
+APB            ``apb_prdata[0]``     clock to output  742.1       741.2      0.9
 =============  ====================  ===============  ==========  =========  ==========
 
 9.4 Parasitics and constraints
@@ -480,8 +485,9 @@ and clock pins of the timing models. It prints each difference and fails on
 any. It has been seen to fail on an abstract with one pin moved and on one
 with a pin missing (``make abstracts-cases``). When it passes, the chip may
 swap one revision for the other in the floorplan. On the views of release
-1.2 (run r27) it reports a match: 1,781 pins, size 434.484 x 90.450 um, and
-the same Liberty pins at SS, TT and FF. Each 1.2 revision's views also match
-those of the same revision of release 1.1, rebuilt byte-identical from
-commit a8dd0db (run r27), and 1.1's matched those of release 1.0 (run r24),
-so a 1.2 copy drops into a 1.0 or 1.1 slot.
+1.3 (run r29) it reports a match: 1,781 pins, size 434.484 x 90.450 um, and
+the same Liberty pins at SS, TT and FF. Each 1.3 revision's views also match
+those of the same revision of release 1.2 (run r29), 1.2's matched those of
+release 1.1, rebuilt byte-identical from commit a8dd0db (run r27), and
+1.1's matched those of release 1.0 (run r24), so a 1.3 copy drops into a
+1.0, 1.1 or 1.2 slot.

@@ -2,8 +2,8 @@
 Gifu-TLB release notes
 ======================
 
-Release 1.0 is described in sections 1 to 4, release 1.1 in section 5 and
-release 1.2 in section 6.
+Release 1.0 is described in sections 1 to 4, release 1.1 in section 5,
+release 1.2 in section 6 and release 1.3 in section 7.
 
 1 Release 1.0
 =============
@@ -220,9 +220,11 @@ and covered by a testbench case that failed before it (run r26):
 * No request is accepted once a write of CTRL.ENABLE = 0 has completed,
   also when the write met a held pipeline.
 * A replay resolved in bypass no longer counts in REPLAYS.
-* In ``ras``, a fill that finds no usable micro-TLB entry still resolves
-  its waiting lanes from its PMT entry ("Gifu-TLB specification", section
-  12.2), where the page was walked again and again.
+* In ``ras``, a fill that finds no usable micro-TLB entry resolves the
+  lanes that it wakes from its PMT entry ("Gifu-TLB specification", section
+  12.2), where the page was walked again and again. Lanes of a slot that
+  still waited on other walks were not covered; release 1.3 mends that
+  (section 7).
 
 The ``base`` revision is therefore no longer the RTL of the freeze. Each
 changed ``base`` unit is proved equal to that of release 1.1 wherever the
@@ -302,10 +304,9 @@ addition:
   translation at 200 cycles and the walks of a page at two. Those bounds
   are the testbench's; the interface states no figure for them.
 * With every micro-TLB entry disabled, a PMT entry that holds a fill's
-  translation is freed only once no woken lanes are left to replay and no
-  fill is in S0 to S4, so under constant replays new pages can wait for a
-  free entry. The testbench runs three requests in that state; longer
-  traffic in it was not run.
+  translation was freed before the lanes of a slot still waiting on other
+  walks had replayed, so their pages were walked again (mended in release
+  1.3, section 7).
 * Mutant 12 of ``ras`` in r27 survives the testbench: it holds the woken
   slots, the re-entries and the replay owner of S0 out of the condition
   that keeps a FILLED entry of a dropped fill, so that such an entry can
@@ -313,3 +314,118 @@ addition:
   entry disabled allows two walks a page and does not catch it; no better
   test was written in this release, and the mutant bar (26 of 30) is met
   with 29 of 30.
+
+7 Release 1.3
+=============
+
+7.1 What changed
+----------------
+
+Release 1.3 mends one fault of the ``ras`` walk loop in the outline, pins
+and locked limits of the earlier releases, so that either 1.3 revision
+takes a 1.0, 1.1 or 1.2 slot. Its RTL and testbench are commit 01a05f9 and
+its flow commit d46865f; the commits after it add documents and records.
+
+* In ``ras``, with no usable micro-TLB entry, a fill's PMT entry stays
+  FILLED until no slot waits on a WAIT or SENT entry and no woken lanes are
+  left to replay ("Gifu-TLB specification", section 12.2). Release 1.2
+  freed it while a slot whose lanes had waited on that walk still waited on
+  other walks, so those lanes walked their page again: a request on 8 pages
+  took 36 walks, one on 16 pages 105. Each page of a request is now walked
+  once, and the lanes that waited on each walk take its translation when
+  their slot replays (run r28). A testbench case with every micro-TLB entry
+  disabled sends requests on 8, 16, and 5 and 6 new pages and checks one
+  walk a page; it fails on release 1.2 and passes on 1.3.
+* The final stage of the flow moves a port register that the routing
+  stage's repairs pushed beyond 10 um of its pin back beside it, as a
+  scripted change of the routed database. In ``ras`` it moved one register
+  from 10.46 to 2.08 um of its pin; in ``base`` it changes nothing.
+
+The ``base`` RTL changes only in wiring that the ``base`` logic does not
+read. Its netlist is byte-identical to release 1.2's, the equivalence
+checker proves it equal to the RTL of release 1.2 (``make
+equivalence-previous``), and its layout is byte-identical to release 1.2's
+(DEF 85c885999c9b9318...). The ``ras`` layout is new (DEF
+9ecb9174de8a14e0...), made by the flow in the frozen outline.
+
+7.2 Sign-off
+------------
+
+The whole sign-off command ran on each revision (run r29): on ``base``
+within ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` from a clean
+checkout of commit 01a05f9, and on ``ras`` from a clean checkout of commit
+d46865f, whose ``base`` layout is the same file, after both layouts, their
+own checks and the abstracts check. The ``ras`` command of the first target
+was stopped: its layout predated the port register change.
+
+==========  ====================  =============================================
+Revision    Verdict               Open
+==========  ====================  =============================================
+``base``    SIGNOFF OPEN          goals synth_cells, cell_area_um2 and
+                                  power_mw; every other check passed (28
+                                  passed)
+``ras``     SIGNOFF OPEN          goals synth_cells and cell_area_um2; every
+                                  other check passed (29 passed, among them
+                                  the frozen check against the ``base``
+                                  layout)
+==========  ====================  =============================================
+
+The ``ras`` power goal is met with 162.93 mW (0.17 mW under it). In
+``ras`` the rtl check proved all 787 outputs and 18,108 of 18,117
+registers equal to the RTL and left 9 to 64 random runs of 20,000 cycles,
+which found no difference; coverage is 99.2% of lines and 99.3% of
+branches, and the mutant check caught 30 of 30 and 18 of 20 in control.
+
+SIGNOFF OPEN is not signed off. The open goals are on the pending list with
+their causes, and ``signoff run --release``, whose bars allow nothing open,
+was not run. The abstracts check found the views of both 1.3 revisions
+equal to each other and to those of release 1.2 in outline, 1,781 pins with
+the M7 supply pins, and Liberty pin lists.
+
+7.3 Figures against release 1.2
+-------------------------------
+
+The ``base`` figures of release 1.3 equal those of release 1.2 (r27), since
+its layout is the same. The ``ras`` figures are given below.
+
+==============================================  ==============  ==============
+Figure                                          ``ras`` 1.2     ``ras`` 1.3
+                                                (r27)           (r29)
+==============================================  ==============  ==============
+Synthesized cells (goal 65,250)                 75,025          75,260
+Standard-cell area, um2 (goal 13,424)           13,792          13,819
+Power at TT, workload, mW (goal 163.1)          162.86          162.93
+Setup at SS, func, ps (goal +60)                +97.3           +103.4
+Hold, worst corner, ps                          +9.6            +10.0
+Clock latency, mean at SS, ps                   400.7           385.2
+Port skew, ps (at most 53.3)                    30.8            17.6
+Clock pin slew at TT, ps (limit 60)             46.2            46.8
+Static drop per rail                            1.27%           1.27%
+Port registers, farthest from the pin, um       8.3             9.68
+==============================================  ==============  ==============
+
+The ``ras`` clock now arrives 7.1 ps later than ``base``'s at SS (mean of
+registers 385.2 against 378.1 ps; 22.6 ps in release 1.2), 5.4 ps at TT
+and 4.6 ps at FF. A chip tree balanced to release 1.2's ``ras`` takes the
+clock about 15 ps late for a 1.3 ``ras`` copy, which the tree
+should be balanced again for ("Gifu-TLB integration notes", section 2).
+
+7.4 Known weak points
+---------------------
+
+The points of sections 4, 5.4 and 6.4 stand, except where marked mended
+there. In addition:
+
+* The hold of a dropped fill's PMT entry reads a flag of the replay slots
+  one cycle late. That this is enough rests on the specification's
+  argument (section 12.2) and on the testbench; no formal proof was run.
+* With every micro-TLB entry disabled, such entries stay FILLED while any
+  slot waits on a walk, so under constant misses they hold PMT entries and
+  new pages can wait for a free one. The testbench runs the requests of
+  the new case and three single-page requests in that state; longer
+  traffic in it was not run.
+* Mutant 12 of release 1.2 (woken slots, re-entries and the replay owner
+  of S0 held out of that condition) has a counterpart in 1.3: with the same
+  three terms held at 0, the ``ras`` run of the 1.3 testbench still passes
+  (a probe on a scratch copy, r28), since the fill in S0 to S4 and the
+  woken slot's own replay pass covered every case it runs. The mutant check of r29 drew a different mutant on that line ('slot_wait | slot_wake' inverted), which the ras run caught; the counterpart stays listed until a test delays a woken slot's replay past its fill.
