@@ -63,6 +63,7 @@ module gifu_pmt
   output logic [PMT_ENTRIES-1:0]      entry_pending,
   output logic                        entry_free_any,
   output logic                        entry_all_free,
+  output logic                        entry_kept,
 
   // lanes and passes that can still take a FILLED entry's data
   input  logic                        replay_open,
@@ -606,6 +607,9 @@ module gifu_pmt
     // lanes are left to replay.
     assign release_filled = ~replay_open & ~fill_open;
 
+    // Such an entry is held: the slots owed a replay may take its data
+    assign entry_kept = (|state_filled) & ~fill_open;
+
     // A poisoned entry at the queue head leaves without a walk or a credit,
     // and wait_clear drops its wait bits as after a fill. Its merges were all
     // decided before the drop, so their bits are set by the cycle after it
@@ -753,6 +757,7 @@ module gifu_pmt
     assign inject_used      = 1'b0;
     assign event_tag_error  = '0;
     assign release_filled   = 1'b0;
+    assign entry_kept       = 1'b0;
   end
 
   // ==========================================================================

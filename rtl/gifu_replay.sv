@@ -4,6 +4,9 @@
 
 module gifu_replay
   import gifu_pkg::*;
+#(
+  parameter bit RAS = 1'b0
+)
 (
   input  logic                        clk,
   input  logic                        reset,
@@ -56,6 +59,7 @@ module gifu_replay
   // pending-miss table
   input  logic [PMT_ENTRIES-1:0]      entry_pending,
   input  logic                        entry_free_any,
+  input  logic                        entry_kept,
   input  logic [PMT_ENTRIES-1:0]      wait_clear,
 
   output logic                        status_slot_any,
@@ -71,6 +75,8 @@ module gifu_replay
   logic [SLOTS-1:0][LANES-1:0]       slot_inflight;
   logic [SLOTS-1:0][PMT_ENTRIES-1:0] slot_wait;
   logic [SLOTS-1:0]                  slot_wait_any;
+  logic [SLOTS-1:0]                  slot_owed;
+  logic [SLOTS-1:0]                  slot_parked;
   logic [SLOTS-1:0]                  held;
   logic [SLOTS-1:0]                  wake_first;
 
@@ -153,21 +159,58 @@ module gifu_replay
     assign slot_inflight[slot] = inflight;
     assign slot_wait[slot]     = waiting;
     assign slot_wait_any[slot] = waiting_any;
+
+    // ras: owed is set when a fill or drop has cleared a wait bit of the
+    // slot since it was last woken, so that its lanes may still take a
+    // FILLED entry's data; it is written at init like the rest and read only
+    // through the valid bit. parked is set when the slot resolves its last
+    // lanes while the wait-any queue holds it, and keeps it out of the free
+    // search until the queue pops it, so the queue never holds a slot twice.
+    if (RAS) begin : g_owed
+      logic owed;
+      logic parked;
+
+      always_ff @(posedge slot_clk) begin
+        if (slot_init) begin
+          owed <= 1'b0;
+        end else begin
+          owed <= (owed | (valid & (|(waiting & wait_clear)))) & ~slot_wake;
+        end
+      end
+
+      always_ff @(posedge slot_clk) begin
+        if (reset) begin
+          parked <= 1'b0;
+        end else begin
+          parked <= (parked | (valid & waiting_any & slot_apply
+                               & (pending_next == '0) & (inflight_next == '0)))
+                  & ~slot_pop;
+        end
+      end
+
+      assign slot_owed[slot]   = owed;
+      assign slot_parked[slot] = parked;
+    end else begin : g_no_owed
+      assign slot_owed[slot]   = 1'b0;
+      assign slot_parked[slot] = 1'b0;
+    end
   end
 
   assign status_slot_any = |slot_valid;
 
-  // A valid slot waited on a pending entry in the cycle before. The flag is
-  // a cycle late, so that it adds no gate to the PMT's state update. A wait
-  // bit is set only while its entry is pending, so a slot that waits on an
-  // entry's walk waits from the cycle its fill is dispatched at the latest,
-  // and the flag covers it from the cycle after; the fill in S0 covers that
-  // cycle itself.
+  // A valid slot waited on a pending entry, or was owed a replay (ras), in
+  // the cycle before. The flag is a cycle late, so that it adds no gate to
+  // the PMT's state update. A wait bit is set only while its entry is
+  // pending, so a slot that waits on an entry's walk waits from the cycle
+  // its fill is dispatched at the latest, and the flag covers it from the
+  // cycle after; the fill in S0 covers that cycle itself. The bit that a
+  // fill clears becomes the owed flag on the same edge, which holds until
+  // the slot is taken for its replay.
   logic [SLOTS-1:0] slot_waiting;
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      slot_waiting[slot] = slot_valid[slot] & (|slot_wait[slot]);
+      slot_waiting[slot] = slot_valid[slot] & ((|slot_wait[slot]) | slot_owed[slot]);
     end
   end
 
@@ -191,7 +234,12 @@ module gifu_replay
   logic [SLOTS-1:0]      free_first;
   logic                  free_many_unused;
 
-  assign free_candidates = ~slot_valid & ~offer & ~held;
+  // In ras a parked slot stays out of the search as well
+  if (RAS) begin : g_free_ras
+    assign free_candidates = ~slot_valid & ~offer & ~held & ~slot_parked;
+  end else begin : g_free_base
+    assign free_candidates = ~slot_valid & ~offer & ~held;
+  end
 
   gifu_find_first #(
     .WIDTH       (SLOTS),
@@ -223,18 +271,34 @@ module gifu_replay
   // ==========================================================================
   // Wake-up pick: lowest eligible slot other than the current candidate
   // ==========================================================================
+  // In ras, a slot that waits for any entry is woken too once it is owed a
+  // replay while the PMT holds a FILLED entry after its fill, without
+  // leaving the wait-any queue, so that its lanes take the data of the
+  // entries held for them (specification 12.2). A fill that installed its
+  // translation frees its entry instead, and the slot waits to be popped.
   logic [SLOTS-1:0]      eligible;
   logic                  eligible_any;
   logic [SLOT_WIDTH-1:0] eligible_index;
   logic [SLOTS-1:0]      eligible_first;
   logic                  eligible_many_unused;
 
+  logic [SLOTS-1:0] wait_any_blocks;
+
+  if (RAS) begin : g_wake_ras
+    assign wait_any_blocks = slot_wait_any & ~(slot_owed & {SLOTS{entry_kept}});
+  end else begin : g_wake_base
+    logic kept_unused;
+
+    assign wait_any_blocks = slot_wait_any;
+    assign kept_unused     = entry_kept;
+  end
+
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       eligible[slot] = slot_valid[slot]
                      & (|slot_pending[slot])
                      & ~(|slot_wait[slot])
-                     & ~slot_wait_any[slot]
+                     & ~wait_any_blocks[slot]
                      & ~(|slot_inflight[slot])
                      & ~wake_first[slot];
     end
@@ -335,8 +399,17 @@ module gifu_replay
   assign any_push  = apply & wait_any_set & ~slot_wait_any[bcast_slot]
                    & ~(any_pop & (any_head == bcast_slot));
 
-  // The next pop waits until the woken slot has decided a pass again
-  assign outstanding_done = apply & outstanding & (bcast_slot == outstanding_slot);
+  // The next pop waits until the woken slot has decided a pass again. In
+  // ras a slot may resolve all its lanes while queued, by a replay it was
+  // owed, up to the cycle of its pop; it then decides no pass, and the wake
+  // ends once the slot is no longer valid.
+  if (RAS) begin : g_done_ras
+    assign outstanding_done = outstanding
+                            & ((apply & (bcast_slot == outstanding_slot))
+                               | ~slot_valid[outstanding_slot]);
+  end else begin : g_done_base
+    assign outstanding_done = apply & outstanding & (bcast_slot == outstanding_slot);
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -400,6 +473,7 @@ module gifu_replay
       assert (!(any_push && ((any_write - any_read) == (SLOT_WIDTH+1)'(SLOTS))));
       assert (!(init && slot_valid[in_slot]));
       assert (!init || held[in_slot]);
+      assert (!(init && slot_parked[in_slot]));
       assert (!(take_new && advance && (offer == '0)));
     end
   end

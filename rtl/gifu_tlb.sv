@@ -459,6 +459,7 @@ module gifu_tlb
   // ==========================================================================
   logic [PMT_ENTRIES-1:0] entry_pending;
   logic                   entry_free_any;
+  logic                   entry_kept;
   logic                   entry_all_free;
   logic                   walk_credit_available;
   logic                   walk_send;
@@ -522,6 +523,7 @@ module gifu_tlb
     .result_wait_any       (result_wait_any),
     .entry_pending         (entry_pending),
     .entry_free_any        (entry_free_any),
+    .entry_kept            (entry_kept),
     .entry_all_free        (entry_all_free),
     .replay_open           (replay_open),
     .fill_open             (pass_fill),
@@ -553,7 +555,9 @@ module gifu_tlb
   assign pick_reentry = (pair_kind == PASS_LOOKUP) & (|pick_leftover);
   assign bcast_lookup = (bcast_kind == PASS_LOOKUP);
 
-  gifu_replay u_replay (
+  gifu_replay #(
+    .RAS (RAS)
+  ) u_replay (
     .clk             (core_clk),
     .reset           (core_reset),
     .scan_en         (scan_en),
@@ -591,6 +595,7 @@ module gifu_tlb
     .bcast_wait_any  (result_wait_any),
     .entry_pending   (entry_pending),
     .entry_free_any  (entry_free_any),
+    .entry_kept      (entry_kept),
     .wait_clear      (wait_clear),
     .status_slot_any (slot_any),
     .status_wake     (slot_wake),
