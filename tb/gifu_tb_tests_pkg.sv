@@ -3458,7 +3458,7 @@ package gifu_tb_tests_pkg;
     // still take its translation when the slot replays after the last fill:
     // each page is walked once (interface 5.3, specification 12.2). The
     // scoreboard checks every lane's translation against the page table.
-    task ras_all_disabled_pages();
+    task ras_all_disabled_pages(output bit disabled);
       string      step = "every micro-TLB entry disabled, requests on several pages";
       logic [7:0] asid = asids[ras_space];
       vpn_t       pages[$];
@@ -3469,6 +3469,7 @@ package gifu_tb_tests_pkg;
 
       ras_restart(step);
       disable_every_tlb_entry(step, translated);
+      disabled = translated;
       if (!translated) begin
         core_reset(6);
         wait_ready(step);
@@ -3523,6 +3524,133 @@ package gifu_tb_tests_pkg;
       mmu.latency_max = 20;
       wait_idle(step);
       status_expect(step, 1'b1);
+    endtask
+
+    // ------------------------------------------------------------ all disabled, PMT full
+    // Goes on from the case before, with every micro-TLB entry disabled. A
+    // request on 6 (then 7) new pages and one right behind it on 16 new
+    // pages take all 16 PMT entries, and the second waits for any entry with
+    // its other pages. Its lanes on the pages it walked must take their
+    // translations, its other pages are walked once entries free, and each
+    // page is walked once (interface 5.3 and 11, specification 12.2). The
+    // walks and fills are counted at the MMU, and the counters once at the
+    // end, to keep the run short.
+    task ras_pmt_full_pages();
+      string      step = "every micro-TLB entry disabled, PMT full";
+      logic [7:0] asid = asids[ras_space];
+      vpn_t       first[$];
+      vpn_t       second[$];
+      bit         answered;
+      int         walks_before;
+      int         walks_after;
+
+      counter_read(CNT_WALKS, walks_before);
+      for (int first_pages = 6; first_pages <= 7; first_pages++) begin
+        string round = $sformatf("%s, requests on %0d and 16 pages", step, first_pages);
+
+        mmu.clear_statistics();
+        first.delete();
+        second.delete();
+        for (int i = 0; i < first_pages; i++)
+          first.push_back(fresh_page());
+        for (int i = 0; i < LANES; i++)
+          second.push_back(fresh_page());
+        mmu.hold_walks = 1'b1;
+        send(ordered_request(asid, first));
+        send(ordered_request(asid, second));
+        held_walks_answered(round, 20000, answered);
+        if (!answered) begin
+          core_reset(6);
+          wait_ready(step);
+          return;
+        end
+        quiesce(round);
+        pages_walked_once(round, asid, first);
+        pages_walked_once(round, asid, second);
+        walks_fills_expect(round, first_pages + LANES);
+      end
+      counter_read(CNT_WALKS, walks_after);
+      if (walks_after - walks_before != 6 + 7 + 2 * LANES)
+        fail($sformatf("%s: WALKS rose by %0d, expected %0d", step, walks_after - walks_before,
+                       6 + 7 + 2 * LANES));
+      counts_expect(step, '{CNT_FILL_ERRORS: 0, default: -1});
+    endtask
+
+    // ------------------------------------------------------------ all disabled, PMT entries disabled
+    // Goes on from the case before, with every micro-TLB entry disabled. d of
+    // the 16 PMT entries are disabled in turn, d from 1 to 6, each by a
+    // PMT_TAG injection into a request on one new page, whose entry is
+    // dropped without a walk while the request takes another one. After each,
+    // a request on 16 new pages: 16 - d pages allocate and d wait for any
+    // entry. The request must be answered with 16 walks, each page once
+    // (specification 12.2 and 12.3). The entries stay disabled until the
+    // core reset of the next case.
+    task ras_pmt_disabled_pages();
+      string      step = "every micro-TLB entry disabled, PMT entries disabled";
+      logic [7:0] asid = asids[ras_space];
+      vpn_t       pages[$];
+      bit         answered;
+      int         errors_before;
+      int         errors_after;
+
+      counter_read(CNT_PARITY_ERRORS, errors_before);
+      for (int disabled = 1; disabled <= 6; disabled++) begin
+        string round = $sformatf("%s, %0d disabled, request on 16 pages", step, disabled);
+
+        mmu.clear_statistics();
+        inject(INJECT_PMT_TAG);
+        send_page(asid, fresh_page());
+        drain(round, 3000);
+        quiesce(round);
+        walks_fills_expect({round, ", injection"}, 1);
+
+        mmu.clear_statistics();
+        pages.delete();
+        for (int i = 0; i < LANES; i++)
+          pages.push_back(fresh_page());
+        mmu.hold_walks = 1'b1;
+        send(ordered_request(asid, pages));
+        held_walks_answered(round, 6000, answered);
+        if (!answered) begin
+          core_reset(6);
+          wait_ready(step);
+          return;
+        end
+        quiesce(round);
+        pages_walked_once(round, asid, pages);
+        walks_fills_expect(round, LANES);
+      end
+      counter_read(CNT_PARITY_ERRORS, errors_after);
+      if (errors_after - errors_before != 6)
+        fail($sformatf("%s: PARITY_ERRORS rose by %0d, expected 6", step,
+                       errors_after - errors_before));
+      counts_expect(step, '{CNT_FILL_ERRORS: 0, default: -1});
+      wait_idle(step);
+      status_expect(step, 1'b1);
+    endtask
+
+    // walks and fills seen at the MMU since its statistics were cleared
+    function void walks_fills_expect(string step, int expected);
+      if (mmu.walks_seen != expected || mmu.fills_sent != expected)
+        fail($sformatf("%s: %0d walks and %0d fills, expected %0d each", step, mmu.walks_seen,
+                       mmu.fills_sent, expected));
+    endfunction
+
+    // Answers one held walk, picked at random, every 30 cycles until every
+    // request is answered, then stops holding walks. A request still
+    // unanswered after the limit fails the step.
+    task held_walks_answered(string step, int limit, output bit answered);
+      longint start = now_cycle;
+      while ((!ports.idle() || board.outstanding() != 0) && now_cycle - start < limit) begin
+        cycles(30);
+        void'(release_random_held());
+      end
+      mmu.release_walks(1'b1);
+      mmu.hold_walks = 1'b0;
+      answered = ports.idle() && board.outstanding() == 0;
+      if (!answered)
+        fail($sformatf("%s: %0d requests unanswered after %0d cycles, %0d walks", step,
+                       board.outstanding(), limit, mmu.walks_seen));
     endtask
 
     // answer one held walk, picked at random, now
@@ -3776,6 +3904,7 @@ package gifu_tb_tests_pkg;
 
     task test_ras();
       pt_entry pool[$];
+      bit      tlb_disabled;
 
       build_world(200);
       mmu.latency_min = 8;
@@ -3811,7 +3940,13 @@ package gifu_tb_tests_pkg;
       ras_every_entry(0, 1'b1);
       ras_every_entry(1, 1'b1);
       ras_all_entries_disabled();
-      ras_all_disabled_pages();
+      // the next two go on with every micro-TLB entry disabled by this one,
+      // which has failed the run if it could not disable them
+      ras_all_disabled_pages(tlb_disabled);
+      if (tlb_disabled) begin
+        ras_pmt_full_pages();
+        ras_pmt_disabled_pages();
+      end
       ras_lowest_entries();
       ras_traffic(12000, pool);
       ras_resets(pool);
