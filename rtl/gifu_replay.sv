@@ -76,7 +76,6 @@ module gifu_replay
   logic [SLOTS-1:0][PMT_ENTRIES-1:0] slot_wait;
   logic [SLOTS-1:0]                  slot_wait_any;
   logic [SLOTS-1:0]                  slot_owed;
-  logic [SLOTS-1:0]                  slot_parked;
   logic [SLOTS-1:0]                  held;
   logic [SLOTS-1:0]                  wake_first;
 
@@ -133,12 +132,17 @@ module gifu_replay
       .gated_clk   (slot_clk)
     );
 
-    // Only the valid bit is reset; the rest is written when the slot is
-    // taken. A pop that meets a new wait-any of the same slot wins, so the
-    // slot retries instead of waiting outside the queue.
+    // Only the valid bit is reset, and in ras the wait-any bit, which keeps
+    // a slot out of the free search while the queue holds it; the rest is
+    // written when the slot is taken. A pop that meets a new wait-any of the
+    // same slot wins, so the slot retries instead of waiting outside the
+    // queue.
     always_ff @(posedge slot_clk) begin
       if (reset) begin
         valid <= 1'b0;
+        if (RAS) begin
+          waiting_any <= 1'b0;
+        end
       end else if (slot_init) begin
         valid       <= 1'b1;
         pending     <= in_lanes;
@@ -162,13 +166,10 @@ module gifu_replay
 
     // ras: owed is set when a fill or drop has cleared a wait bit of the
     // slot since it was last woken, so that its lanes may still take a
-    // FILLED entry's data; it is written at init like the rest and read only
-    // through the valid bit. parked is set when the slot resolves its last
-    // lanes while the wait-any queue holds it, and keeps it out of the free
-    // search until the queue pops it, so the queue never holds a slot twice.
+    // FILLED entry's data. It is written at init like the rest and read only
+    // through the valid bit.
     if (RAS) begin : g_owed
       logic owed;
-      logic parked;
 
       always_ff @(posedge slot_clk) begin
         if (slot_init) begin
@@ -178,21 +179,9 @@ module gifu_replay
         end
       end
 
-      always_ff @(posedge slot_clk) begin
-        if (reset) begin
-          parked <= 1'b0;
-        end else begin
-          parked <= (parked | (valid & waiting_any & slot_apply
-                               & (pending_next == '0) & (inflight_next == '0)))
-                  & ~slot_pop;
-        end
-      end
-
       assign slot_owed[slot]   = owed;
-      assign slot_parked[slot] = parked;
     end else begin : g_no_owed
       assign slot_owed[slot]   = 1'b0;
-      assign slot_parked[slot] = 1'b0;
     end
   end
 
@@ -234,9 +223,11 @@ module gifu_replay
   logic [SLOTS-1:0]      free_first;
   logic                  free_many_unused;
 
-  // In ras a parked slot stays out of the search as well
+  // In ras a slot stays out of the search while the wait-any queue holds
+  // it, since it may resolve its last lanes there, so that the queue never
+  // holds a slot twice.
   if (RAS) begin : g_free_ras
-    assign free_candidates = ~slot_valid & ~offer & ~held & ~slot_parked;
+    assign free_candidates = ~slot_valid & ~offer & ~held & ~slot_wait_any;
   end else begin : g_free_base
     assign free_candidates = ~slot_valid & ~offer & ~held;
   end
@@ -473,7 +464,7 @@ module gifu_replay
       assert (!(any_push && ((any_write - any_read) == (SLOT_WIDTH+1)'(SLOTS))));
       assert (!(init && slot_valid[in_slot]));
       assert (!init || held[in_slot]);
-      assert (!(init && slot_parked[in_slot]));
+      assert (!(RAS && init && slot_wait_any[in_slot]));
       assert (!(take_new && advance && (offer == '0)));
     end
   end
