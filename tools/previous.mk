@@ -2,12 +2,12 @@
 # previous.mk  eqcheck of the base revision against the previous release
 # ----------------------------------------------------------------------------
 
-# The whole base netlist of this tree against the RTL of release 1.2 (commit
-# b65c7ca), taken from the history with git archive, with the job of the top
+# The whole base netlist of this tree against the RTL of release 1.3 (commit
+# d46865f), taken from the history with git archive, with the job of the top
 # (eqcheck.yaml.in): every output, register and macro pin, scan_en at 0.
 # PREVIOUS_COMMIT=COMMIT compares with another commit. Must be included after
 # synth.mk, whose libraries, netlist and content_stamp it uses.
-PREVIOUS_COMMIT  ?= b65c7ca
+PREVIOUS_COMMIT  ?= d46865f
 PREVIOUS_DIR     := $(BUILD)/previous-$(PREVIOUS_COMMIT)
 PREVIOUS_THREADS ?= 4
 PREVIOUS_BUDGET  ?= 900
