@@ -739,6 +739,13 @@ entry, slot or id, the outcome or the statement that the order is free.
      - No walk is sent and no walk credit is used. The entry is freed and its
        slots are woken in the cycle in which it reaches the head, whether or
        not a walk credit is free.
+   * - ``ras``: a fill that installs nothing, for a request that also waits
+       for any PMT entry
+     - The fill's PMT entry is held, and the request, woken in its place
+       among the waiting requests, takes that translation for the lanes on
+       the page. Its other lanes wait for any entry again. Each page of a
+       request is walked once, also when its pages outnumber the usable PMT
+       entries.
    * - ``ras``: a tag parity error in the cycle of a PARITY_ERRORS clear
      - The clear wins, and the error is not counted. RAS_ERROR is still set.
    * - ``ras``: a core reset with RAS_ERROR set

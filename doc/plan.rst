@@ -403,7 +403,10 @@ S5 decides its page. Lanes of pages that the pass does not issue stay in
 flight from PICK until they re-enter with the slot's re-entry, which carries
 exactly those lanes. A woken slot's replay carries exactly the lanes that
 are pending and not in flight. A slot is woken when it has pending lanes, an empty wait mask, ``wait_any``
-clear and no lane in flight. Among woken slots the choice is free. These
+clear and no lane in flight. In ``ras`` a slot with ``wait_any`` set is also
+woken, the other conditions met and without leaving the queue, when it is
+owed a replay while the PMT holds a FILLED entry after its fill (section
+12.2). Among woken slots the choice is free. These
 rules keep a slot from replaying lanes that its earlier pass is still
 resolving, so no lane is delivered twice.
 
@@ -412,7 +415,9 @@ ids, in the order their ``wait_any`` bit was set. A slot is pushed only when
 its ``wait_any`` goes from 0 to 1. While the queue is not empty, an entry is
 FREE and no wake is outstanding, the head slot is popped and its
 ``wait_any`` cleared. The next pop waits until that slot's next pass has
-been decided in S5, whether or not it allocated. A freed entry therefore
+been decided in S5, whether or not it allocated, or in ``ras`` until the
+slot is no longer valid, since it may have resolved its last lanes while
+queued (section 12.2). A freed entry therefore
 wakes one slot at a time, and waiting slots can neither flood the input nor
 be stranded.
 
@@ -1165,16 +1170,30 @@ When no entry is usable, a fill installs nothing, and its PMT entry stays
 FILLED after the fill has passed S5. The lanes waiting on that walk, and any
 other miss on its page, then take the translation from the PMT entry as in
 section 5.1. While no fill is in S0 to S4, every FILLED entry is of this
-kind. These entries are freed together in the first such cycle in which no
-valid slot waited on a WAIT or SENT entry in the cycle before, and no woken
-slot, no re-entry and no replay pass up to BCAST is left. A slot whose lanes
-waited on the walk therefore either still waits on another walk, and the
-entry is held, or is woken and replays while the entry is FILLED, so each
-page of a request is walked once. The wait flag is a cycle late: a wait bit
-is set only while its entry is WAIT or SENT, so such a slot waits from the
-fill's dispatch at the latest, and in that cycle the fill is in S0. While
-other walks are outstanding such an entry stays FILLED and holds one of the
-16 PMT entries. A fill that installs nothing for another reason (a fill
+kind, and it is held as follows.
+
+Each slot has an owed flag, set when a fill or a drop clears one of its wait
+bits and cleared when the slot is woken for a replay. Held entries are freed
+together in the first cycle in which no fill is in S0 to S4, no valid slot
+waited on a WAIT or SENT entry or was owed a replay in the cycle before, and
+no woken slot, no re-entry and no replay pass up to BCAST is left. A slot
+that waits for any entry (section 5.4) and is owed a replay is woken while
+an entry is held, without leaving the wait-any queue: its lanes take the
+held translations, and lanes that still find no FREE entry wait for any
+entry again, the slot keeping its place in the queue. A slot that resolves
+its last lanes while the queue holds it is not given to a new request until
+the queue pops it, and that pop wakes nothing. A slot whose lanes waited on
+a walk therefore either still waits on another walk, and the entry is held,
+or is woken and replays while the entry is FILLED, whether or not it also
+waits for any entry. Each page of a request is thus walked once, also when
+its pages outnumber the usable PMT entries: the pages that found an entry
+take their translations first, the entries are then freed, and the slot,
+popped from the queue, allocates them for the rest. The flags are a cycle
+late: a wait bit is set only while its entry is WAIT or SENT, so such a slot
+waits from the fill's dispatch at the latest, and in that cycle the fill is
+in S0; the wait bit that a fill clears becomes the owed flag on the same
+edge. While other walks are outstanding such an entry stays FILLED and holds
+one of the 16 PMT entries. A fill that installs nothing for another reason (a fill
 error, or a stale or poisoned entry's fill) makes no search and finds no
 error.
 

@@ -602,9 +602,10 @@ module gifu_pmt
     // A fill that found no usable micro-TLB entry leaves its entry FILLED,
     // so that the lanes that waited on its walk take the translation from
     // here. With no fill before DATA, every FILLED entry is such a one. Those
-    // lanes either wait on another pending entry or replay, so the entries
-    // are freed together once no slot waits on a pending entry and no woken
-    // lanes are left to replay.
+    // lanes either wait on another pending entry or replay, also when their
+    // slot waits for any entry, so the entries are freed together once no
+    // slot waits on a pending entry or is owed a replay and no woken lanes
+    // are left to replay.
     assign release_filled = ~replay_open & ~fill_open;
 
     // Such an entry is held: the slots owed a replay may take its data

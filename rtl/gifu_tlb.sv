@@ -603,8 +603,8 @@ module gifu_tlb
   );
 
   // Lanes that may still take a FILLED entry's data: lanes of slots that
-  // wait on a pending entry, woken lanes, and re-entries, until their
-  // replay has passed BCAST
+  // wait on a pending entry or are owed a replay, woken lanes, and
+  // re-entries, until their replay has passed BCAST
   assign replay_open = slot_wait | slot_wake | reentry_valid | take_replay | pass_replay;
 
   // ==========================================================================
