@@ -11,15 +11,6 @@ source $flow_dir/setup.tcl
 set reports $results/reports
 file mkdir $reports
 
-# ---------------------------------------------------------------- port registers
-# A port register that the routing stage's repairs pushed beyond 10 um of its
-# pin is moved back and its nets are routed again (port_eco.tcl); with none
-# that far the database is left as routed.
-source $flow_dir/port_eco.tcl
-if {[port_eco::run] > 0} {
-  detailed_route -output_drc $reports/7_final_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
-}
-
 # ---------------------------------------------------------------- fill
 # Plain fillers of both threshold voltages close every row. Decap cells are
 # left out, because placed after routing they can break the spacing to wires.

@@ -1,6 +1,12 @@
 # ----------------------------------------------------------------------------
 # port_eco.tcl  Port registers pulled back beside their pins after routing
 # ----------------------------------------------------------------------------
+# Not part of the build: the final stage (finish.tcl) sourced it from commit
+# 3a1270b to release 1.3 (commit d46865f), where it moved one register of the
+# ras layout. The layouts after release 1.3 need no such move, so the stage
+# no longer runs it; the port register check still fails any register
+# beyond 10 um. To use it again, source it in finish.tcl before the fill
+# and, when port_eco::run returns more than 0, run detailed_route.
 # The placement stage packs each port register beside its pin and then lets
 # repair and legalisation nudge it. The hold repairs of the routing stage
 # can push one further out than the plan's few microns (section 9,
