@@ -30,7 +30,7 @@ PNR_INPUTS_place     := $(PNR_DIR)/3_scan.odb flow/setup.tcl flow/place.tcl flow
                         tools/pnr_place_reports.tcl
 PNR_INPUTS_cts       := $(PNR_DIR)/4_place.odb $(PNR_DIR)/floorplan.json flow/setup.tcl flow/port_buffers.tcl flow/cts.tcl $(PNR_SDC)
 PNR_INPUTS_route     := $(PNR_DIR)/5_cts.odb flow/setup.tcl flow/port_buffers.tcl flow/route.tcl $(PNR_SDC)
-PNR_INPUTS_final     := $(PNR_DIR)/6_route.odb flow/setup.tcl flow/finish.tcl flow/port_eco.tcl $(PNR_SDC) \
+PNR_INPUTS_final     := $(PNR_DIR)/6_route.odb flow/setup.tcl flow/finish.tcl $(PNR_SDC) \
                         tools/pnr_final_checks.tcl
 
 # ---------------------------------------------------------------- stamps
