@@ -24,16 +24,16 @@ gifu_tlb-ras,bench_multi_page_throughput_pct,100
 gifu_tlb-ras,bench_sustained_end_ns,6258
 gifu_tlb-ras,bench_sustained_start_ns,1218
 gifu_tlb-ras,bench_two_page_throughput_pct,100
-gifu_tlb-ras,cell_area_um2,13819.1
+gifu_tlb-ras,cell_area_um2,13933.7
 gifu_tlb-ras,core_area_um2,37050
 gifu_tlb-ras,die_area_um2,39299.1
 gifu_tlb-ras,excepted_endpoints,312
 gifu_tlb-ras,exceptions,20
-gifu_tlb-ras,hold_slack_ns,0.009991
+gifu_tlb-ras,hold_slack_ns,0.009958
 gifu_tlb-ras,max_delays_ns,11.0667
 gifu_tlb-ras,period_ns,1.0667
-gifu_tlb-ras,power_mw,162.932
-gifu_tlb-ras,setup_slack_ns,0.10344
-gifu_tlb-ras,synth_cells,75260
-gifu_tlb-ras,timed_endpoints,76960
-gifu_tlb-ras,wire_length_um,808128
+gifu_tlb-ras,power_mw,162.999
+gifu_tlb-ras,setup_slack_ns,0.110212
+gifu_tlb-ras,synth_cells,75674
+gifu_tlb-ras,timed_endpoints,77216
+gifu_tlb-ras,wire_length_um,809800
