@@ -365,3 +365,25 @@ macros (4,226 um2) and taps (180 um2) counted in.
      - 70,239 and 75,260 (synthesis)
      - 13,097 and 13,819
      - r29_release_1_3.rst
+   * - r30 (ras)
+     - d2418c6, 878734b, 43b2629, 0d829fe
+     - ras mend: held FILLED entries also for a slot that waits for any PMT entry (release 1.3 walked such a slot's pages again, and never answered a request on more pages than usable PMT entries); two testbench cases failing before it; base netlist byte-identical and proved equal to release 1.3's RTL; ras layout by the flow, final stage without the port register ECO
+     - +96.9 (flow)
+     - 0
+     - +9.9 (FF, flow)
+     - 0
+     - not judged
+     - 75,674 (synthesis)
+     - not recorded
+     - r30_wait_any_slots.rst
+   * - r31 (base, ras)
+     - 254baf1 (build inputs of ea8ceb3)
+     - release 1.4: whole sign-off command with ``--record`` on both, base layout as r27 and r29; SIGNOFF OPEN in both (28 and 29 passed), open the goals of cells and area and the base power goal; power 162.14 and 163.00 mW
+     - +93.1, +110.2
+     - 0
+     - +10.0, +10.0 (FF)
+     - 0
+     - 0 (88 windows)
+     - 70,239 and 75,674 (synthesis)
+     - 13,097 and 13,934
+     - r31_release_1_4.rst
