@@ -3,7 +3,8 @@ Gifu-TLB release notes
 ======================
 
 Release 1.0 is described in sections 1 to 4, release 1.1 in section 5,
-release 1.2 in section 6 and release 1.3 in section 7.
+release 1.2 in section 6, release 1.3 in section 7 and release 1.4 in
+section 8.
 
 1 Release 1.0
 =============
@@ -331,15 +332,18 @@ its flow commit d46865f; the commits after it add documents and records.
   left to replay ("Gifu-TLB specification", section 12.2). Release 1.2
   freed it while a slot whose lanes had waited on that walk still waited on
   other walks, so those lanes walked their page again: a request on 8 pages
-  took 36 walks, one on 16 pages 105. Each page of a request is now walked
-  once, and the lanes that waited on each walk take its translation when
-  their slot replays (run r28). A testbench case with every micro-TLB entry
-  disabled sends requests on 8, 16, and 5 and 6 new pages and checks one
-  walk a page; it fails on release 1.2 and passes on 1.3.
+  took 36 walks, one on 16 pages 105. Each page of such a request was then
+  walked once, and the lanes that waited on each walk took its translation
+  when their slot replayed (run r28), except in a slot that also waited
+  for any PMT entry, which release 1.4 mends (section 8.1). A testbench
+  case with every micro-TLB entry disabled sends requests on 8, 16, and 5
+  and 6 new pages and checks one walk a page; it fails on release 1.2 and
+  passes on 1.3.
 * The final stage of the flow moves a port register that the routing
   stage's repairs pushed beyond 10 um of its pin back beside it, as a
   scripted change of the routed database. In ``ras`` it moved one register
-  from 10.46 to 2.08 um of its pin; in ``base`` it changes nothing.
+  from 10.46 to 2.08 um of its pin; in ``base`` it changes nothing. Release
+  1.4 no longer runs it (section 8.1).
 
 The ``base`` RTL changes only in wiring that the ``base`` logic does not
 read. Its netlist is byte-identical to release 1.2's, the equivalence
@@ -429,3 +433,132 @@ there. In addition:
   three terms held at 0, the ``ras`` run of the 1.3 testbench still passes
   (a probe on a scratch copy, r28), since the fill in S0 to S4 and the
   woken slot's own replay pass covered every case it runs. The mutant check of r29 drew a different mutant on that line ('slot_wait | slot_wake' inverted), which the ras run caught; the counterpart stays listed until a test delays a woken slot's replay past its fill.
+
+8 Release 1.4
+=============
+
+8.1 What changed
+----------------
+
+Release 1.4 mends one more fault of the ``ras`` walk loop in the outline,
+pins and locked limits of the earlier releases, so that either 1.4
+revision takes a 1.0 to 1.3 slot. Its RTL is commit 878734b, its testbench
+commit 43b2629 and its flow commit ea8ceb3; the commits after it add
+documents and records.
+
+* In ``ras``, with no usable micro-TLB entry, a fill's PMT entry stays
+  FILLED so that the lanes that waited on its walk take its translation.
+  Release 1.3 freed such entries once no valid slot waited on a WAIT or
+  SENT entry. A slot that also waited for any PMT entry, because its pages
+  outnumbered the FREE entries, waited on no walk once its walks had
+  filled and was not woken, so the held entries were freed before its
+  lanes took their translations. Its pages were walked again, and when
+  fewer PMT entries were usable than its pages, the request was never
+  answered: with 15 usable entries a request on 16 pages took 1,005 walks
+  in 30,000 cycles. Each slot now has an owed flag, set when a fill or a
+  drop clears one of its wait bits; held entries stay FILLED while any
+  valid slot is owed a replay, and a slot that waits for any entry and is
+  owed is woken while an entry is held, without leaving the wait-any
+  queue ("Gifu-TLB specification", sections 5.4 and 12.2). Each page of a
+  request is now walked once, also when its pages outnumber the usable PMT
+  entries, and such a request is answered (run r30).
+* Two testbench cases, with every micro-TLB entry disabled, send a request
+  on 6 (then 7) pages and one right behind it on 16, and a request on 16
+  pages after 1 to 6 PMT entries have been disabled, with the walks
+  answered 30 cycles apart. They check one walk and one fill a page and an
+  answer within 6,000 cycles. They fail on release 1.3 (23 errors) and
+  pass on 1.4.
+* The final stage of the flow no longer runs the port register ECO of
+  release 1.3 (``flow/port_eco.tcl``), which neither 1.4 layout needs: no
+  port register of either is beyond 10 um of its pin after routing. The
+  script stays in the tree outside the build; it ran from commit 3a1270b
+  to commit d46865f.
+
+The ``base`` RTL changes only inside the ``ras`` generate branches. Its
+netlist is byte-identical to release 1.3's, the equivalence checker proves
+it equal to the RTL of release 1.3 (``make equivalence-previous``), and
+its layout is byte-identical to release 1.3's (DEF 85c885999c9b9318...).
+The ``ras`` layout is new (DEF a8c3fbc7a0345685...), made by the flow in
+the frozen outline.
+
+8.2 Sign-off
+------------
+
+The whole sign-off command ran on each revision (run r31), after both
+layouts, their own checks and the abstracts check, in a build of commit
+254baf1, whose build inputs are those of commit ea8ceb3.
+
+==========  ====================  =============================================
+Revision    Verdict               Open
+==========  ====================  =============================================
+``base``    SIGNOFF OPEN          goals synth_cells, cell_area_um2 and
+                                  power_mw; every other check passed (28
+                                  passed)
+``ras``     SIGNOFF OPEN          goals synth_cells and cell_area_um2; every
+                                  other check passed (29 passed, among them
+                                  the frozen check against the ``base``
+                                  layout)
+==========  ====================  =============================================
+
+The ``ras`` power goal is met with 163.00 mW (0.10 mW under it). In
+``ras`` the rtl check proved all 787 outputs and 18,171 of 18,181
+registers equal to the RTL and left 10 to 64 random runs of 20,000 cycles,
+which found no difference; coverage is 99.2% of lines and 99.3% of
+branches, and the mutant check caught 30 of 30 and 18 of 20 in control,
+among them a mutant of the new wait-any term, caught by the pmt run.
+
+SIGNOFF OPEN is not signed off. The open goals are on the pending list with
+their causes, and ``signoff run --release``, whose bars allow nothing open,
+was not run. The abstracts check found the views of both 1.4 revisions
+equal to each other and the 1.4 ``ras`` views equal to those of the 1.3
+``ras`` layout, rebuilt from commit d46865f, in outline, 1,781 pins with
+the M7 supply pins, and Liberty pin lists.
+
+8.3 Figures against release 1.3
+-------------------------------
+
+The ``base`` figures of release 1.4 equal those of releases 1.2 and 1.3
+(r27, r29, r31), since its layout is the same. The ``ras`` figures are
+given below.
+
+==============================================  ==============  ==============
+Figure                                          ``ras`` 1.3     ``ras`` 1.4
+                                                (r29)           (r31)
+==============================================  ==============  ==============
+Synthesized cells (goal 65,250)                 75,260          75,674
+Registers                                       18,117          18,181
+Standard-cell area, um2 (goal 13,424)           13,819          13,934
+Power at TT, workload, mW (goal 163.1)          162.93          163.00
+Setup at SS, func, ps (goal +60)                +103.4          +110.2
+Hold, worst corner, ps                          +10.0           +10.0
+Clock latency, mean at SS, ps                   385.2           383.0
+Port skew at SS, ps (at most 53.3)              17.6            18.2
+Clock pin slew at TT, ps (limit 60)             46.8            46.5
+Static drop per rail                            1.27%           1.27%
+Port registers, farthest from the pin, um       9.68            8.76
+==============================================  ==============  ==============
+
+The ``ras`` clock now arrives 4.9 ps later than ``base``'s at SS (mean of
+registers 383.0 against 378.1 ps; 7.1 ps in release 1.3), 5.1 ps at TT
+and 5.5 ps at FF. A chip tree balanced to release 1.3's ``ras`` takes the
+clock within 2.2 ps of a 1.4 ``ras`` copy at SS, 0.3 ps at TT and 0.9 ps
+at FF ("Gifu-TLB integration notes", section 2).
+
+8.4 Known weak points
+---------------------
+
+The points of sections 4, 5.4, 6.4 and 7.4 stand, except where marked
+mended there. In addition:
+
+* A slot that waits for any entry and is woken because it is owed a replay
+  can allocate a FREE entry in that replay ahead of older slots in the
+  wait-any queue, since it replays without leaving the queue. Interface
+  section 11 wakes waiting requests oldest first; no case checks the order
+  of allocation in that state, and none was seen to starve.
+* The owed flag, like the wait flag, is read a cycle late by the hold of
+  the FILLED entries. That this suffices rests on the argument of
+  specification section 12.2 and on the testbench, not on a proof.
+* The new cases bound the answer of a 16-page request at 6,000 cycles.
+  That bound is the testbench's; the interface states none.
+* The protocol models follow the ``base`` rules; the ``ras`` walk loop
+  with disabled entries is checked by the testbench only.
