@@ -17,15 +17,16 @@ in the chip floorplan. Its behaviour at the ports is specified in "Gifu-TLB
 interface", and its design in "Gifu-TLB specification".
 
 These notes give what the chip must provide around the block and what it
-receives, for release 1.3 (RTL commit 01a05f9, flow d46865f). The
-``base`` layout of release 1.3 is byte-identical to that of release 1.2,
-and its figures come from run r27 (``make signoff`` from a clean checkout
-of commit 1b8a189), which run r29 repeated with the same results. The
-``ras`` figures come from run r29, the sign-off command on a clean checkout
-of commit d46865f, unless a section names another run. Release 1.3 keeps
-the outline, pins and supply pins of releases 1.0 to 1.2; the ``ras``
+receives, for release 1.4 (RTL commit 878734b, flow ea8ceb3). The
+``base`` layout of release 1.4 is byte-identical to that of releases 1.2
+and 1.3, and its figures come from run r27 (``make signoff`` from a clean
+checkout of commit 1b8a189), which runs r29 and r31 repeated with the same
+results. The ``ras`` figures come from run r31, the sign-off command and
+the own checks on a build of commit 254baf1, whose build inputs are those
+of ea8ceb3, unless a section names another run. Release 1.4 keeps the
+outline, pins and supply pins of releases 1.0 to 1.3; the ``ras``
 revision's clock arrival, timing models and power differ from release
-1.2's.
+1.3's.
 
 1.1 Outline
 -----------
@@ -115,7 +116,7 @@ from the mean clock arrival at the block's registers, and the mode
 constraints name the register nearest that mean at all three corners as the
 reference of every port delay.
 
-The table below gives the arrivals of the ``base`` layout of releases 1.2 and 1.3
+The table below gives the arrivals of the ``base`` layout of releases 1.2 to 1.4
 in ps after the edge at the pin, with the least and the most arrival of each
 interface in parentheses. The port register rows are late arrivals under
 the constraints' 5% derate (``make port-registers`` in run r27). The other
@@ -142,22 +143,23 @@ chip tree balanced to release 1.1 stays balanced. The ``apb_clk`` tree now
 takes the clock about 36 ps earlier at SS.
 
 The ``ras`` layout's arrivals are given below in the same form (``make
-port-registers`` and the sign-off command's figures, both of r29). Clock
-pin slew at TT is at most 46.8 ps. ``ras`` takes the clock 7.1 ps later
-than ``base`` at SS (22.6 ps in release 1.2), and about 15 ps earlier than
-the ``ras`` layout of release 1.2. A chip tree balanced to one revision takes that
-difference out of the other revision's port budgets, so the tree should be
-balanced to the revision that the chip uses.
+port-registers`` and the sign-off command's figures, both of r31). Clock
+pin slew at TT is at most 46.5 ps. ``ras`` takes the clock 4.9 ps later
+than ``base`` at SS (7.1 ps in release 1.3), and within 2.2 ps of the
+``ras`` layout of release 1.3 at every corner (385.2, 303.3 and 259.6 ps
+there). A chip tree balanced to one revision takes that difference out of
+the other revision's port budgets, so the tree should be balanced to the
+revision that the chip uses.
 
 ==================================  ====================  ====================  ====================
 Arrival                             SS                    TT                    FF
 ==================================  ====================  ====================  ====================
-Request port registers (822)        409.8 (387.5, 423.8)  322.7 (308.6, 333.2)  276.4 (259.9, 284.8)
-Translation port registers (702)    406.1 (392.6, 426.2)  319.8 (307.7, 334.8)  274.0 (258.4, 286.4)
-MMU link port registers (133)       416.4 (415.8, 417.0)  327.9 (327.3, 328.4)  280.1 (279.5, 280.7)
-``core_clk``, mean of registers     385.2                 303.3                 259.6
-``core_clk``, port skew             17.6                  17.4                  19.1
-``apb_clk``, mean of registers      166.5                 135.7                 119.0
+Request port registers (822)        405.3 (388.4, 424.4)  320.2 (308.6, 335.1)  275.3 (259.4, 288.4)
+Translation port registers (702)    403.5 (385.9, 414.8)  318.7 (299.4, 328.2)  274.0 (252.5, 282.4)
+MMU link port registers (133)       406.4 (405.3, 407.3)  320.9 (320.1, 321.8)  275.0 (274.2, 276.1)
+``core_clk``, mean of registers     383.0                 303.0                 260.5
+``core_clk``, port skew             18.2                  18.0                  18.9
+``apb_clk``, mean of registers      175.7                 141.2                 122.5
 ==================================  ====================  ====================  ====================
 
 3 MMU link
@@ -250,18 +252,19 @@ and 18 um, and stayed within its share ("Gifu-TLB specification", section
 The limit of 3% of 0.7 V (21 mV) per rail covers the whole path from the
 bumps to the cells, so the block's drop and the chip grid's drop add. The
 specification gives each level 1.5% ("Gifu-TLB specification", section
-10.3). In release 1.3 the block took 1.27% (8.9 mV) from its 320
-feed points, at TT with the workload's activity (``base``, r27 and r29),
-and the ``ras`` revision took 1.27% (8.9 mV, r29). This leaves the chip's grid 1.73% (12.1 mV) from the bumps to
-the feed points of a copy of either revision, as in the earlier releases.
+10.3). In release 1.4 the block took 1.27% (8.9 mV) from its 320
+feed points, at TT with the workload's activity (``base``, r27, r29 and
+r31), and the ``ras`` revision took 1.27% (8.9 mV, r31). This leaves the
+chip's grid 1.73% (12.1 mV) from the bumps to the feed points of a copy of
+either revision, as in the earlier releases.
 
-The analysed power of release 1.3 is 162.14 mW at TT for ``base`` and
-162.93 mW for ``ras`` (release 1.2: 162.14 and 162.86 mW), so each copy
-draws about 231.6 mA (``ras`` 232.8 mA) on each rail at 0.7 V. Of that,
+The analysed power of release 1.4 is 162.14 mW at TT for ``base`` and
+163.00 mW for ``ras`` (release 1.3: 162.14 and 162.93 mW), so each copy
+draws about 231.6 mA (``ras`` 232.9 mA) on each rail at 0.7 V. Of that,
 127.5 mW is the SRAM macros' power from their typical-only views, so the
 power and the drop are estimates. The chip holds 96 copies: about 15.57 W
-for ``base`` copies and 15.64 W for ``ras`` copies, against 15.57 and
-15.63 W with release 1.2.
+for ``base`` copies and 15.65 W for ``ras`` copies, against 15.57 and
+15.64 W with release 1.3.
 
 6 Scan
 ======
@@ -271,7 +274,7 @@ The block has full scan with 17 chains. Chains 0 to 15 are clocked by
 strip of the centre column, with the flops of each part grouped by clock
 net so that few shift hops cross between clock gates. Chain 16 is clocked by
 ``apb_clk``. In ``base`` the core chains hold 1,111 or 1,112 flops and chain
-16 holds 84. The chain lengths of ``ras`` are 1,126 or 1,127 and 84. The scan pins are the following.
+16 holds 84. The chain lengths of ``ras`` are 1,130 to 1,132 and 84 (run r31). The scan pins are the following.
 
 =================  ===  =====  =============================================
 Port               Dir  Width  Use
@@ -392,7 +395,7 @@ File                                Contents
 ==================================  ==================================================
 
 ``make views`` also compares every pin of the abstract with the routed DEF.
-On the layouts of both revisions in run r29 all 1,781 pins with
+On the layouts of both revisions in run r31 all 1,781 pins with
 their 1,939 shapes match.
 
 9.2 Abstract and layout
@@ -423,7 +426,7 @@ end inside the block, so the models hold no arc between a port and the other
 clock. Timing through the SRAM macros rests on their typical-only views and
 is an estimate.
 
-The SS model of the ``base`` layout of releases 1.2 and 1.3 was timed
+The SS model of the ``base`` layout of releases 1.2 to 1.4 was timed
 against flat timing of the routed layout (``make model-ports`` on a build of commit b65c7ca whose
 DEFs equal those of run r27) on one input and one output of each
 interface. An input's figure is the setup that it needs before the
@@ -447,20 +450,20 @@ APB          ``apb_prdata[0]``   clock to output  717.7       717.1      0.6
 The model agrees with flat timing within 0.6 ps. The setup of
 ``mmu_resp_valid`` is negative because its register takes the clock about
 410 ps after the pin. The same comparison on the ``ras`` layout of release
-1.3 (``make model-ports`` on the clean build of commit d46865f, run r29) is
-given below. It agrees within 0.9 ps.
+1.4 (``make model-ports`` on the build of run r31) is given below. It
+agrees within 1.0 ps.
 
 =============  ====================  ===============  ==========  =========  ==========
 Interface      Port                  Check            Model (ps)  Flat (ps)  Difference
 =============  ====================  ===============  ==========  =========  ==========
-request        ``req_valid``         setup            52.2        52.2       0.0
-request        ``req_ready``         clock to output  617.7       617.2      0.5
-translation    ``xl_ready``          setup            61.9        61.9       0.0
-translation    ``xl_valid``          clock to output  565.3       564.9      0.4
-MMU link       ``mmu_resp_valid``    setup            -128.4      -128.4     0.0
-MMU link       ``mmu_walk_valid``    clock to output  566.0       565.5      0.5
-APB            ``apb_psel``          setup            474.6       475.4      -0.8
-APB            ``apb_prdata[0]``     clock to output  742.1       741.2      0.9
+request        ``req_valid``         setup            45.8        45.8       0.0
+request        ``req_ready``         clock to output  635.8       635.4      0.4
+translation    ``xl_ready``          setup            78.0        78.0       0.0
+translation    ``xl_valid``          clock to output  637.3       637.2      0.1
+MMU link       ``mmu_resp_valid``    setup            -141.9      -141.9     0.0
+MMU link       ``mmu_walk_valid``    clock to output  581.8       581.3      0.5
+APB            ``apb_psel``          setup            357.0       357.7      -0.7
+APB            ``apb_prdata[0]``     clock to output  741.9       740.9      1.0
 =============  ====================  ===============  ==========  =========  ==========
 
 9.4 Parasitics and constraints
@@ -485,9 +488,11 @@ and clock pins of the timing models. It prints each difference and fails on
 any. It has been seen to fail on an abstract with one pin moved and on one
 with a pin missing (``make abstracts-cases``). When it passes, the chip may
 swap one revision for the other in the floorplan. On the views of release
-1.3 (run r29) it reports a match: 1,781 pins, size 434.484 x 90.450 um, and
-the same Liberty pins at SS, TT and FF. Each 1.3 revision's views also match
-those of the same revision of release 1.2 (run r29), 1.2's matched those of
-release 1.1, rebuilt byte-identical from commit a8dd0db (run r27), and
-1.1's matched those of release 1.0 (run r24), so a 1.3 copy drops into a
-1.0, 1.1 or 1.2 slot.
+1.4 (run r31) it reports a match: 1,781 pins, size 434.484 x 90.450 um, and
+the same Liberty pins at SS, TT and FF. The 1.4 ``ras`` views also match
+those of the 1.3 ``ras`` layout, rebuilt from commit d46865f with release
+1.3's DEF, 9ecb9174de8a14e0... (run r31), and the 1.4 ``base`` views are
+built from the same layout as 1.3's. Each 1.3 revision's views matched those of the same revision of
+release 1.2 (run r29), 1.2's matched those of release 1.1, rebuilt
+byte-identical from commit a8dd0db (run r27), and 1.1's matched those of
+release 1.0 (run r24), so a 1.4 copy drops into a 1.0 to 1.3 slot.
