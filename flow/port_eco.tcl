@@ -9,15 +9,15 @@
 # and, when port_eco::run returns more than 0, run detailed_route.
 # The placement stage packs each port register beside its pin and then lets
 # repair and legalisation nudge it. The hold repairs of the routing stage
-# can push one further out than the plan's few microns (section 9,
-# Clocking). The final stage sources this file on the routed database,
-# before fill: every register of the request, translation and MMU link
-# ports that lies more than max_um from its nearest pin is moved to the
-# nearest row site towards that pin whose cells may move, the other port
-# registers are held while the legaliser makes room, and every net of a
-# moved cell is routed again. Where no register is that far, nothing is
-# changed. Distances are those of the port register check: from the pin's
-# box to the cell's box, x and y added.
+# can push one further out than the few microns of "Gifu-TLB
+# specification", section 9. Sourced on the routed database before fill, it
+# moves every register of the request, translation and MMU link ports that
+# lies more than max_um from its nearest pin to the nearest row site
+# towards that pin whose cells may move, holds the other port registers
+# while the legaliser makes room, and routes every net of a moved cell
+# again. Where no register is that far, nothing is changed. Distances are
+# those of the port register check: from the pin's box to the cell's box,
+# x and y added.
 #
 # The registers are found as the placement stage finds them
 # (port_registers.tcl).
