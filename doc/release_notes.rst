@@ -453,15 +453,16 @@ documents and records.
   outnumbered the FREE entries, waited on no walk once its walks had
   filled and was not woken, so the held entries were freed before its
   lanes took their translations. Its pages were walked again, and when
-  fewer PMT entries were usable than its pages, the request was never
-  answered: with 15 usable entries a request on 16 pages took 1,005 walks
-  in 30,000 cycles. Each slot now has an owed flag, set when a fill or a
-  drop clears one of its wait bits; held entries stay FILLED while any
-  valid slot is owed a replay, and a slot that waits for any entry and is
-  owed is woken while an entry is held, without leaving the wait-any
-  queue ("Gifu-TLB specification", sections 5.4 and 12.2). Each page of a
-  request is now walked once, also when its pages outnumber the usable PMT
-  entries, and such a request is answered (run r30).
+  fewer PMT entries were usable than its pages, the request was not
+  answered: with 15 usable entries a request on 16 pages was still
+  unanswered after 6,000 cycles and 203 walks (run r30). Each slot now has
+  an owed flag, set when a fill or a drop clears one of its wait bits;
+  held entries stay FILLED while any valid slot is owed a replay, and a
+  slot that waits for any entry and is owed is woken while an entry is
+  held, without leaving the wait-any queue ("Gifu-TLB specification",
+  sections 5.4 and 12.2). Each page of such a request is now walked once,
+  also when its pages outnumber the usable PMT entries, and the request is
+  answered (run r30).
 * Two testbench cases, with every micro-TLB entry disabled, send a request
   on 6 (then 7) pages and one right behind it on 16, and a request on 16
   pages after 1 to 6 PMT entries have been disabled, with the walks
