@@ -187,12 +187,25 @@ reset-paths: $(BUILD)/pnr/4_place.def
 # RTL by hierarchical reference. Both revisions are built from the one tree
 # whatever REVISION says. The ras build must pass, and base, which has no
 # parity, must fail case 1.
+#
+# The three upsets builds use Debian's Verilator 5.032, not the 5.046 that
+# PATH gives. The test calls tasks of the generate block g_upset, which both
+# branches of a generate if declare; in 5.046 the elaboration keeps a
+# reference to the task of the branch it deletes and reads it after it is
+# freed (valgrind: invalid reads in a lint run of ras). Whether that read
+# stops the build with "Class method has no class above it" depends on the
+# heap, so on the path and environment: it stopped the ras build of CI on a
+# clean checkout, and the base build in a clone at the same path here, while
+# runs in other folders passed. 5.032 makes no invalid read of either
+# revision under valgrind. The testbench of make bench, linted in 5.046
+# under valgrind for each revision, makes none.
 UPSETS_DIR     := $(BUILD)/upsets
+UPSETS_VERILATOR := /usr/bin/verilator
 UPSETS_SOURCES := $(RTL_FILES) $(wildcard tb/macros/*.sv tb/cells/*.sv) tests/upsets/gifu_upsets_tb.sv
 
 $(UPSETS_DIR)/ras/Vgifu_upsets_tb $(UPSETS_DIR)/base/Vgifu_upsets_tb: $(UPSETS_DIR)/%/Vgifu_upsets_tb: $(UPSETS_SOURCES)
 	mkdir -p $(UPSETS_DIR)/$*
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style +define+GIFU_RAS=$(if $(filter ras,$*),1,0) \
+	$(UPSETS_VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style +define+GIFU_RAS=$(if $(filter ras,$*),1,0) \
 	  --timescale 1ns/1ps -j $(THREADS) --top-module gifu_upsets_tb \
 	  $(UPSETS_SOURCES) -Mdir $(UPSETS_DIR)/$* -o Vgifu_upsets_tb > $(UPSETS_DIR)/$*/build.log 2>&1 \
 	  || { tail -20 $(UPSETS_DIR)/$*/build.log; exit 1; }
@@ -223,7 +236,7 @@ $(UPSETS_FAULT_DIR)/Vgifu_upsets_tb: $(UPSETS_SOURCES) $(UPSETS_FAULT)
 	rm -rf $(UPSETS_FAULT_DIR) && mkdir -p $(UPSETS_FAULT_DIR)/src
 	cp -r rtl tb tests $(UPSETS_FAULT_DIR)/src/
 	patch -d $(UPSETS_FAULT_DIR)/src -p1 --no-backup-if-mismatch < $(UPSETS_FAULT)
-	cd $(UPSETS_FAULT_DIR)/src && verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+	cd $(UPSETS_FAULT_DIR)/src && $(UPSETS_VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style \
 	  +define+GIFU_RAS=1 --timescale 1ns/1ps -j $(THREADS) --top-module gifu_upsets_tb \
 	  $(UPSETS_SOURCES) -Mdir ../obj -o ../Vgifu_upsets_tb > ../build.log 2>&1 \
 	  || { tail -20 ../build.log; exit 1; }
