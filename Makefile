@@ -190,15 +190,16 @@ reset-paths: $(BUILD)/pnr/4_place.def
 #
 # The three upsets builds use Debian's Verilator 5.032, not the 5.046 that
 # PATH gives. The test calls tasks of the generate block g_upset, which both
-# branches of a generate if declare; in 5.046 the elaboration keeps a
-# reference to the task of the branch it deletes and reads it after it is
-# freed (valgrind: invalid reads in a lint run of ras). Whether that read
-# stops the build with "Class method has no class above it" depends on the
-# heap, so on the path and environment: it stopped the ras build of CI on a
-# clean checkout, and the base build in a clone at the same path here, while
-# runs in other folders passed. 5.032 makes no invalid read of either
-# revision under valgrind. The testbench of make bench, linted in 5.046
-# under valgrind for each revision, makes none.
+# branches of a generate if declare. 5.046 reads freed memory while it
+# elaborates the test (valgrind: invalid reads in a lint run of ras), and
+# its internal error names that task call; that the freed node is the task
+# of the branch that elaboration deletes is inferred, not traced in its
+# source. Whether that read stops the build with "Class method has no
+# class above it" depends on the heap, so on the path and environment: it
+# stopped the ras build of CI on a clean checkout, and the base build in a
+# clone at the same path here, while runs in other folders passed. 5.032
+# makes no invalid read of either revision under valgrind. The testbench of
+# make bench, linted in 5.046 under valgrind for each revision, makes none.
 UPSETS_DIR     := $(BUILD)/upsets
 UPSETS_VERILATOR := /usr/bin/verilator
 UPSETS_SOURCES := $(RTL_FILES) $(wildcard tb/macros/*.sv tb/cells/*.sv) tests/upsets/gifu_upsets_tb.sv
